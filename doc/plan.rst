@@ -36,6 +36,27 @@ All units but the register port run on ``trace_clk`` and take the synchronized
 trace reset ``rst_n`` as a synchronous reset. ``scan_en`` goes to the test
 enable of every clock gate.
 
+Clock gating
+~~~~~~~~~~~~
+
+With every source enabled and no events, nearly all standard-cell power is
+the ungated part of the trace clock tree, which toggles in every cycle. Its
+sinks are the clock gates that hang on it directly and the few hundred
+ungated control flops, so the design keeps the number of those gates small:
+
+- Synthesis turns register enables into clock gates of up to 64 registers
+  each.
+- Coarse gates in the RTL put whole groups of gates behind one: the register
+  map's configuration registers (open on a write or in reset) and each of
+  the four snoop counter tables (open on a transfer of its channel in S2 or
+  while the crossbar reset holds the counters). Their gates hold only a few
+  registers each, so the extra gate adds little insertion delay. A coarse
+  gate in front of each event queue was tried and dropped: its deep branch
+  made the tree builder delay the rest of the tree to match, which added
+  about 170 buffers to the free tree and raised idle power by a tenth.
+- Each capture slot's data flops sit behind a gate that the slot's valid pin
+  enables, and the SRAM enables are low while a FIFO is idle.
+
 .. list-table::
    :header-rows: 1
 
@@ -324,8 +345,9 @@ interface document unless it says so.
   towards its stall count, so it can stall a core a little early.
 - Two trace resets within about three ``reg_clk`` cycles of each other can
   get past the register port's clearing handshake.
-- The timing ECO repairs hold at FF with a 5 ps margin and adds several
-  thousand buffers, which costs idle power.
+- Hold repair at FF adds several thousand delay buffers, most of them on
+  the core input ports, whose budget runs from 0 to 520 ps after the
+  registers' mean clock arrival.
 - RCODE 0 (instruction count overflow) cannot occur: at most 31 direct
   branches of at most 2,047 instructions each are folded before a message,
   so ICNT stays below 65,536, and the encoder has no logic for it.

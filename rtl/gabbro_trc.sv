@@ -146,6 +146,7 @@ module gabbro_trc
   ) u_regs (
     .clk(trace_clk),
     .rst_n(trace_rst_sync_n),
+    .scan_en(scan_en),
     .bus_req(bus_req),
     .bus_we(bus_we),
     .bus_addr(bus_addr),

@@ -9,6 +9,7 @@ module trc_regs
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic bus_req,
   input  logic bus_we,
@@ -68,8 +69,22 @@ module trc_regs
 
   assign write = bus_req && bus_we;
 
+  // Configuration clock
+  // Every configuration register loads only on a write or in reset, so all
+  // of them share one clock gate, and their own write enables stay behind
+  // it. Without it each register's gate is a sink of the main clock tree,
+  // which toggles in every cycle whether or not the units trace.
+  logic config_clk;
+
+  trc_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(write || !rst_n),
+    .test_enable(scan_en),
+    .gclk(config_clk)
+  );
+
   // source control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       src_enable <= '0;
     end else if (write && bus_addr == ADDR_ENABLE) begin
@@ -77,7 +92,7 @@ module trc_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       stall_mode <= '0;
     end else if (write && bus_addr == ADDR_STALL_MODE) begin
@@ -85,7 +100,7 @@ module trc_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       start_mode <= '0;
     end else if (write && bus_addr == ADDR_START_MODE) begin
@@ -93,7 +108,7 @@ module trc_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       arb_limit <= ARB_LIMIT_RESET;
     end else if (write && bus_addr == ADDR_ARB_LIMIT) begin
@@ -125,7 +140,7 @@ module trc_regs
   logic [SOURCES-1:0][7:0] threshold_written;
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_threshold
-    always_ff @(posedge clk) begin
+    always_ff @(posedge config_clk) begin
       if (!rst_n) begin
         threshold_written[source] <= THRESHOLD_RESET;
         threshold[source] <= THRESHOLD_RESET;
@@ -145,7 +160,7 @@ module trc_regs
         assign word_write[word] = write && bus_addr == wp_address(core, wp, word);
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge config_clk) begin
         if (!rst_n) begin
           wp_ctrl[core][wp] <= '0;
         end else if (word_write[0]) begin
@@ -153,7 +168,7 @@ module trc_regs
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge config_clk) begin
         if (!rst_n) begin
           wp_lo[core][wp][31:0] <= '0;
         end else if (word_write[1]) begin
@@ -161,7 +176,7 @@ module trc_regs
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge config_clk) begin
         if (!rst_n) begin
           wp_lo[core][wp][47:32] <= '0;
         end else if (word_write[2]) begin
@@ -169,7 +184,7 @@ module trc_regs
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge config_clk) begin
         if (!rst_n) begin
           wp_hi[core][wp][31:0] <= '0;
         end else if (word_write[3]) begin
@@ -177,7 +192,7 @@ module trc_regs
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge config_clk) begin
         if (!rst_n) begin
           wp_hi[core][wp][47:32] <= '0;
         end else if (word_write[4]) begin
@@ -185,7 +200,7 @@ module trc_regs
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge config_clk) begin
         if (!rst_n) begin
           wp_data[core][wp][31:0] <= '0;
         end else if (word_write[5]) begin
@@ -193,7 +208,7 @@ module trc_regs
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge config_clk) begin
         if (!rst_n) begin
           wp_data[core][wp][63:32] <= '0;
         end else if (word_write[6]) begin
@@ -201,7 +216,7 @@ module trc_regs
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge config_clk) begin
         if (!rst_n) begin
           wp_mask[core][wp][31:0] <= '0;
         end else if (word_write[7]) begin
@@ -209,7 +224,7 @@ module trc_regs
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge config_clk) begin
         if (!rst_n) begin
           wp_mask[core][wp][63:32] <= '0;
         end else if (word_write[8]) begin

@@ -329,8 +329,46 @@ module trc_snoop_capture
   assign aw_seq_after = aw_seq_out + 4'd1;
   assign b_seq_after = b_seq_out + 4'd1;
 
+  // Table clocks
+  // A table changes only on a transfer of its channel in S2, or while the
+  // crossbar reset holds the counters, so its rows share one clock gate and
+  // keep their own enables behind it. Without it each row's gate is a sink
+  // of the main clock tree, which toggles in every cycle.
+  logic ar_table_clk;
+  logic r_table_clk;
+  logic aw_table_clk;
+  logic b_table_clk;
+
+  trc_clock_gate u_ar_table_gate (
+    .clk(clk),
+    .enable(ar_valid_out || !counters_run),
+    .test_enable(scan_en),
+    .gclk(ar_table_clk)
+  );
+
+  trc_clock_gate u_r_table_gate (
+    .clk(clk),
+    .enable(r_valid_out || !counters_run),
+    .test_enable(scan_en),
+    .gclk(r_table_clk)
+  );
+
+  trc_clock_gate u_aw_table_gate (
+    .clk(clk),
+    .enable(aw_valid_out || !counters_run),
+    .test_enable(scan_en),
+    .gclk(aw_table_clk)
+  );
+
+  trc_clock_gate u_b_table_gate (
+    .clk(clk),
+    .enable(b_valid_out || !counters_run),
+    .test_enable(scan_en),
+    .gclk(b_table_clk)
+  );
+
   for (genvar id = 0; id < IDS; id++) begin : g_table
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ar_table_clk) begin
       if (!counters_run) begin
         ar_count[id] <= '0;
       end else if (ar_valid_out && ar_id_out == 6'(id)) begin
@@ -338,7 +376,7 @@ module trc_snoop_capture
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge r_table_clk) begin
       if (!counters_run) begin
         r_burst[id] <= '0;
         r_beat[id] <= '0;
@@ -348,7 +386,7 @@ module trc_snoop_capture
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge aw_table_clk) begin
       if (!counters_run) begin
         aw_count[id] <= '0;
       end else if (aw_valid_out && aw_id_out == 6'(id)) begin
@@ -356,7 +394,7 @@ module trc_snoop_capture
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge b_table_clk) begin
       if (!counters_run) begin
         b_count[id] <= '0;
       end else if (b_valid_out && b_id_out == 6'(id)) begin
