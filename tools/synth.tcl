@@ -15,7 +15,12 @@ set_dont_use $env(SYNTH_DONT_USE)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
+# Up to 64 registers behind one inferred gate. Without a bound gatesyn split
+# each enable into gates of about six registers, as many as it reckons one
+# ICGx1 drives with no tree; the layout builds a tree behind every gate. That gave
+# 1,878 gates, each a sink of the free clock tree, and the tree toggling in
+# every cycle was most of the idle power (739 gates with the bound).
+set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -max_bits 64
 
 # design
 set parameters {}
