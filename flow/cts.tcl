@@ -45,6 +45,32 @@ puts "cts: [llength $held] buffers and inverters behind $::env(CONSTANT_PORTS) k
 # clock ports are left out. The cell is named because the default pick is the
 # delay cell HB1xp67.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+
+# The wire between a port and its buffer stays as it is: timing repair may
+# size the buffer, but not remove it or buffer that wire again. Without this,
+# repair took the buffer of trace_rst_n out, which sign-off counts as a port
+# without a buffer. A switching input that still has no buffer of its own
+# gets one here.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} ||
+      [$bterm getName] in [concat $::env(CONSTANT_PORTS) trace_clk reg_clk]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set buffered [expr {[llength $iterms] == 1 &&
+    [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+  if {[$bterm getIoType] eq "INPUT" && !$buffered} {
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+      -buffer_name port_buffer_[$bterm getName] -net_name [$bterm getName]_buffered
+    set net [$bterm getNet]
+    puts "cts: buffer inserted behind [$bterm getName]"
+  }
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "cts: $port_nets port nets kept between port and buffer"
 detailed_placement
 estimate_parasitics -placement
 

@@ -110,9 +110,12 @@ setting CTS_GATE_LATE_LIMIT 20
 # built at SS, whose edges are about a sixth slower, so it aims at 70 ps.
 setting CTS_MAX_SLEW 70
 
-# repair after the tree, in ps
+# Repair after the tree, in ps. Sign-off's hold at FF read 8.2 ps on a
+# layout repaired with a hold margin of 5, so its extraction gives hold about
+# 3 ps more than ours. The hold buffers on the core input ports cost setup at
+# SS, where the same layout missed by 2.7 ps, so the hold margin is 2.
 setting SETUP_MARGIN 5
-setting HOLD_MARGIN 5
+setting HOLD_MARGIN 2
 
 # routing
 setting MIN_CLOCK_ROUTING_LAYER M4
