@@ -293,7 +293,10 @@ power-ratio: $(addprefix power-,$(WORKLOADS))
 
 $(addprefix power-,$(WORKLOADS)): power-%: activity-%
 	WORKLOAD=$* ACTIVITY=$(abspath $(POWER_DIR)/$*.pins.saif) CHECK_DB=$(abspath $(CHECK_DB)) \
+	POWER_CELLS=$(abspath $(POWER_DIR)/$*.cells.json) \
 	$(call run_layout,power_ratio,$(POWER_DIR)/$*.power.log,scripts/power_ratio.tcl)
+	python3 scripts/power_ratio.py units --cells $(POWER_DIR)/$*.cells.json \
+	  > $(POWER_DIR)/$*.units.txt
 
 # static IR drop of each workload, fed at the bumps
 .PHONY: $(addprefix ir-drop-,$(WORKLOADS))

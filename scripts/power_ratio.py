@@ -2,6 +2,7 @@
 """Power windows, pin activity and the idle and single-core power ratios."""
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -142,6 +143,38 @@ def judge(arguments):
     print("power_ratio: PASS")
 
 
+def units(arguments):
+    """Each cell's power, summed by unit (the first level of hierarchy) and by
+    kind of cell, from the list that power_ratio.tcl writes."""
+    path = Path(arguments.cells)
+    if not path.is_file():
+        fail(f"{path} is missing")
+    cells = json.loads(path.read_text())
+    if not cells:
+        fail(f"no cells in {path}")
+    by_unit = {}
+    by_kind = {}
+    total = 0.0
+    for cell in cells:
+        name = cell["name"].replace("\\", "")
+        unit = re.sub(r"\[\d+\]", "[*]", name.split(".")[0]) if "." in name else "(top)"
+        if re.match(r"(clkbuf|clkload|clone|clkinv)", name) or name.startswith("clkbuf_sram"):
+            kind = "clock buffer"
+        elif "macro" in name and name.endswith("u_macro"):
+            kind = "SRAM"
+        else:
+            kind = "cell"
+        power = float(cell["total"])
+        total += power
+        by_unit[unit] = by_unit.get(unit, 0.0) + power
+        by_kind[kind] = by_kind.get(kind, 0.0) + power
+    print(f"{'unit or kind':40} {'mW':>9} {'share':>7}")
+    for title, table in (("kind", by_kind), ("unit", by_unit)):
+        for name, power in sorted(table.items(), key=lambda item: -item[1]):
+            print(f"{title + ' ' + name:40} {1000 * power:9.3f} {100 * power / total:6.1f}%")
+    print(f"{'total':40} {1000 * total:9.3f}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -157,8 +190,10 @@ def main():
     step.add_argument("--out", required=True)
     step = commands.add_parser("judge")
     step.add_argument("--log", action="append", required=True)
+    step = commands.add_parser("units")
+    step.add_argument("--cells", required=True)
     arguments = parser.parse_args()
-    {"window": window, "pins": pins, "judge": judge}[arguments.command](arguments)
+    {"window": window, "pins": pins, "judge": judge, "units": units}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

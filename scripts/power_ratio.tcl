@@ -108,3 +108,10 @@ puts "power_ratio: $::env(WORKLOAD), parasitics $parasitics, clocks $clocks, act
 puts [format "FIGURE power_%s_cells_mw %.4f" $::env(WORKLOAD) $cells]
 puts [format "FIGURE power_%s_macro_mw %.4f" $::env(WORKLOAD) [expr {1000.0 * $macro}]]
 puts [format "FIGURE activity_%s_pins %d %d" $::env(WORKLOAD) $annotated $total]
+
+# Optional: every cell's power, for the breakdown by unit and by kind of cell
+# that 'power_ratio.py units' writes from it
+if {[info exists ::env(POWER_CELLS)]} {
+  report_power -instances [get_cells *] -digits 4 -format json > $::env(POWER_CELLS)
+  puts "power_ratio: each cell's power written to $::env(POWER_CELLS)"
+}
