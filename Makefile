@@ -186,7 +186,7 @@ signoff-sdc:
 # The configuration includes the bump feed points that the power grid stage
 # writes, so every sign-off run needs that stage first.
 signoff-ci: $(BUILD)/pdn/$(TOP).odb
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG)

@@ -23,3 +23,9 @@ route_grid_check,bc60dfe,eco,4.2,0.0,6.0,0,0,21802,"make layout in a scratch fol
 rel_placed,a86d9dd,place_detail,19.0,0.0,-4.9,,,17080,"clean clone, make layout; WATCHPOINTS 2; 80884 logic cells; SS ideal clocks"
 rel_route,a86d9dd,route_detail,8.7,0.0,-3.7,0,0,,"extracted; hold at FF before the ECO"
 rel_eco,a86d9dd,eco,0.0,0.0,0.6,0,0,,"three ECO rounds; own checks: scan, reset, SLVT 6.1%, port skew and IR 1.93%/1.74% at 1.25x pass, idle power 24.6% fails"
+gating_base,a31e989,cts,,,,,,,"clock tree stage, estimated wires; idle 8.631 mW, sustained 34.841 mW standard cells (24.8%); 1878 inferred gates; free tree 349 buffers, 5.77 mW"
+gating_max64,a31e989+f46f307,cts,,,,,,,"synthesis bound of 64 registers a gate; 739 gates; idle 5.976 mW, sustained 31.833 mW (18.8%)"
+gating_coarse,e5df6db,cts,0.1,0.0,5.8,,,,"configuration and snoop table gates added; free tree 284 buffers; idle 4.373 mW, sustained 31.013 mW (14.1%); hold margin 5"
+gating_queue,e5df6db+queue gate,cts,0.1,0.0,5.8,,,,"coarse gate per event queue tried (not committed); free tree 455 buffers in 10 levels; idle 4.867 mW, sustained 32.222 mW (15.1%)"
+gating_d40,e5df6db,cts,,,,,,,"as gating_coarse with sink clusters up to 40 um; idle 4.510 mW, sustained 31.062 mW (14.5%); not kept"
+gating_d60,e5df6db,cts,,,,,,,"as gating_coarse with sink clusters up to 60 um; idle 5.035 mW, sustained 31.498 mW (16.0%); not kept"
