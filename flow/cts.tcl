@@ -18,28 +18,8 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
-# Cells behind ports that case analysis holds in both modes
-# The timer sees no edge on these nets, so repair sizes their buffers and
-# inverters down to the smallest cells, which left slews near 1 ns on long
-# wires. Sign-off still judges those slews, so the cells keep their size.
-set held {}
-set queue [lmap port $::env(CONSTANT_PORTS) {[$block findBTerm $port] getNet}]
-while {[llength $queue] > 0} {
-  set queue [lassign $queue net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] &&
-        ![info exists kept($inst)]} {
-      set kept($inst) 1
-      lappend held $inst
-      lappend queue [[$inst getFirstOutput] getNet]
-    }
-  }
-}
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-puts "cts: [llength $held] buffers and inverters behind $::env(CONSTANT_PORTS) kept as they are"
+# Cells behind ports that case analysis holds in both modes stay as they are
+puts "cts: [keep_constant_cones] buffers and inverters behind $::env(CONSTANT_PORTS) kept as they are"
 
 # A buffer at every port that switches. Ports held by case analysis and the
 # clock ports are left out. The cell is named because the default pick is the
@@ -62,8 +42,10 @@ foreach bterm [$block getBTerms] {
   set buffered [expr {[llength $iterms] == 1 &&
     [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
   if {[$bterm getIoType] eq "INPUT" && !$buffered} {
+    # plain names: bus brackets in a new cell's name do not survive a SPEF
+    set plain [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
-      -buffer_name port_buffer_[$bterm getName] -net_name [$bterm getName]_buffered
+      -buffer_name port_buffer_$plain -net_name port_net_$plain
     set net [$bterm getNet]
     puts "cts: buffer inserted behind [$bterm getName]"
   }
@@ -167,8 +149,8 @@ foreach net [$block getNets] {
 }
 puts "cts: [llength $leaves] leaf buffers"
 
-# the net that feeds the leaf buffer of this clock nearest to a pin
-proc leaf_parent {iterm root} {
+# the output of the leaf buffer of this clock nearest to a pin
+proc nearest_leaf {iterm root} {
   lassign [pin_location $iterm] x y
   set best ""
   set best_distance 0
@@ -186,7 +168,12 @@ proc leaf_parent {iterm root} {
   if {$best eq ""} {
     error "no leaf of $root near [[$iterm getInst] getName]"
   }
-  return [[[$best getInst] findITerm A] getNet]
+  return $best
+}
+
+# the net that feeds the leaf buffer of this clock nearest to a pin
+proc leaf_parent {iterm root} {
+  return [[[[nearest_leaf $iterm $root] getInst] findITerm A] getNet]
 }
 
 # SRAM clock pins onto the register tree
@@ -262,7 +249,11 @@ foreach gate $capture_gates {
 
 # The gate and its load take about as long as a leaf buffer, give or take a
 # level. A gate whose flops come out more than a buffer's delay after the
-# mean of the tree moves one level up, at most twice.
+# mean of the tree moves one level up, at most twice. One whose flops come
+# out early by more than the early limit moves onto the output of its
+# nearest leaf buffer instead: an early capture flop takes its lead out of
+# the input ports' setup budget, which hold buffers on the same paths
+# already squeeze.
 set ::clock_tree_built 1
 proc clock_arrival {pin} {
   with_output_to_variable text {report_arrival -scene func_slow -digits 3 $pin}
@@ -278,17 +269,51 @@ for {set round 0} {$round < 2} {incr round} {
     set flop $gate_flop($gate)
     set pin [get_pins [string map {\\ ""} [[$flop getInst] getName]]/CLK]
     set late [expr {[clock_arrival $pin] - $mean}]
+    set clock [$gate findITerm CLK]
     if {$late > $::env(CTS_GATE_LATE_LIMIT)} {
-      set clock [$gate findITerm CLK]
       set upper [[[driver_of [$clock getNet]] getInst] findITerm A]
       if {$upper ne "NULL"} {
         set net [$upper getNet]
         $clock disconnect
         $clock connect $net
       }
+    } elseif {$late < -$::env(CTS_GATE_EARLY_LIMIT) && ![is_leaf [$clock getNet]]} {
+      set net [[nearest_leaf $clock trace_clk] getNet]
+      $clock disconnect
+      $clock connect $net
     }
   }
 }
+# A gate that is still early by more than the limit, as one on an early leaf
+# is, gets a clock buffer in front of its clock pin, one more in each pass.
+proc gate_offset {gate mean} {
+  set flop $::gate_flop($gate)
+  set pin [get_pins [string map {\\ ""} [[$flop getInst] getName]]/CLK]
+  return [expr {[clock_arrival $pin] - $mean}]
+}
+set delay_cell [lindex $::env(CTS_BUFFERS) 0]
+set delays 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival trace_clk func_slow]
+  set early {}
+  foreach gate $capture_gates {
+    if {[gate_offset $gate $mean] < -$::env(CTS_GATE_EARLY_LIMIT)} {
+      lappend early $gate
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach gate $early {
+    set clock [get_pins [string map {\\ ""} [$gate getName]]/CLK]
+    insert_buffer -buffer_cell $delay_cell -load_pins $clock \
+      -buffer_name clkdelay_$delays -net_name clkdelay_net_$delays
+    incr delays
+  }
+}
+puts "cts: $delays clock buffers in front of early capture gates"
+
 estimate_parasitics -placement
 set mean [mean_clock_arrival trace_clk func_slow]
 foreach gate $capture_gates {

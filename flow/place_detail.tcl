@@ -15,6 +15,8 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+puts "place_detail: [keep_constant_cones] buffers and inverters behind $::env(CONSTANT_PORTS) kept as they are"
+
 # slew, capacitance and fanout first: scan_out wires and the scan_en tree
 repair_design
 

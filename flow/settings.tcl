@@ -105,17 +105,19 @@ setting CTS_SINK_CLUSTER_SIZE 24
 setting CTS_SINK_CLUSTER_DIAMETER 20
 setting CAPTURE_GATE_CELL ICGx4_ASAP7_75t_L
 setting CTS_GATE_LATE_LIMIT 20
+setting CTS_GATE_EARLY_LIMIT 20
 
 # Clock slew is judged at TT, where it must stay under 60 ps. The tree is
 # built at SS, whose edges are about a sixth slower, so it aims at 70 ps.
 setting CTS_MAX_SLEW 70
 
-# Repair after the tree, in ps. Sign-off's hold at FF read 8.2 ps on a
-# layout repaired with a hold margin of 5, so its extraction gives hold about
-# 3 ps more than ours. The hold buffers on the core input ports cost setup at
-# SS, where the same layout missed by 2.7 ps, so the hold margin is 2.
+# Repair after the tree, in ps. The hold buffers on the core input ports
+# cost setup at SS: with a hold margin of 5 sign-off's setup there missed by
+# 2.7 ps. With a margin of 2 it met by 8.9 ps, but one register-port input
+# missed hold at FF by 1.4 ps, where our extraction had it about 3.4 ps
+# better than sign-off's. Hence 4.
 setting SETUP_MARGIN 5
-setting HOLD_MARGIN 2
+setting HOLD_MARGIN 4
 
 # routing
 setting MIN_CLOCK_ROUTING_LAYER M4
@@ -305,6 +307,32 @@ proc driver_of {net} {
     }
   }
   return "NULL"
+}
+
+# Cells behind ports that case analysis holds in both modes
+# The timer sees no edge on these nets, so repair sizes their buffers and
+# inverters down to the smallest cells, which left slews near 0.7 ns on long
+# wires. Sign-off still judges those slews, so from detailed placement on
+# the cells keep the size they were placed with. Returns how many there are.
+proc keep_constant_cones {} {
+  set block [ord::get_db_block]
+  set queue [lmap port $::env(CONSTANT_PORTS) {[$block findBTerm $port] getNet}]
+  set held 0
+  array set kept {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] &&
+          ![info exists kept($inst)]} {
+        set kept($inst) 1
+        $inst setDoNotTouch 1
+        incr held
+        lappend queue [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $held
 }
 
 proc stage_dir {stage} {
