@@ -188,9 +188,12 @@ signoff-sdc:
 signoff-ci: $(BUILD)/pdn/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
+FINAL_CHECK_VARS := CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DB=$(BUILD)/final/$(TOP).odb \
+  CHECK_DEF=$(BUILD)/final/$(TOP).def CLOCK_TREE_DB=$(BUILD)/final/$(TOP).odb
+
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks $(FINAL_CHECK_VARS)
 
 # continuous integration
 .PHONY: ci ci-flow

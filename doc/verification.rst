@@ -374,3 +374,21 @@ Known gaps
   between its two outcomes.
 - RCODE 0 (instruction count past 65535) cannot be reached from the ports,
   because 32 branches of at most 2047 instructions stay below it.
+
+Code coverage
+-------------
+
+The sign-off command's coverage check runs every bench run on the RTL and
+counts lines and branches; CI runs it. At e5df6db the runs reach 1,410 of
+1,414 lines (99.7%) and 678 of 683 branches (99.3%), against bars of 90%.
+Not reached:
+
+- the scan bypass of the reset synchronizers (``scan_mode`` high), which
+  the bench holds low;
+- in the register port, an acknowledge still seen while the clearing count
+  runs, which starts the count again;
+- in the program trace encoder, a full message planned while the encoder
+  stands at branch slot 1, and a branch message of five words (more than
+  66 bits of fields);
+- in the time counter, the carry from the middle into the upper bits, which
+  takes 2^28 cycles.
