@@ -23,12 +23,13 @@ proc limit_violators {} {
   return [regexp -all -inline {\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $limits]
 }
 
-# Setup counts as a miss below the repair margin, since sign-off's own
-# extraction can differ from ours by a few ps either way.
+# Setup and hold count as misses below their repair margins, since
+# sign-off's own extraction can differ from ours by a few ps either way.
 proc misses {} {
   set count 0
   foreach scene [lmap scene [sta::scenes] {$scene name}] {
-    if {[worst_slack -max -scene $scene] < $::env(SETUP_MARGIN) || [worst_slack -min -scene $scene] < 0} {
+    if {[worst_slack -max -scene $scene] < $::env(SETUP_MARGIN) ||
+        [worst_slack -min -scene $scene] < $::env(HOLD_MARGIN)} {
       incr count
     }
   }

@@ -51,3 +51,11 @@ is the tree that reaches them. Widening the sink clusters of the tree from
 20 to 40 and 60 um on ``gating_coarse`` gave 4.510 and 5.035 mW idle, more
 buffers rather than fewer (rows ``gating_d40`` and ``gating_d60``), and was
 not kept.
+
+Two settings of the tree builder were tried on the placement of 6fde5ad
+(rows ``cts_base``, ``cts_max_skew20`` and ``cts_no_insertion``). A skew
+bound of 20 ps cut the free tree's buffers that drive a single pin from 123
+to 44, but it took 2,482 hold buffers, missed the hold margin and raised the
+sustained power by 2 mW, so the lower ratio (13.8% against 15.1%) came from
+the larger denominator. Ignoring the insertion delay behind gates left 178 ps
+of skew and raised idle power. Neither was kept.

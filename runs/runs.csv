@@ -29,3 +29,6 @@ gating_coarse,e5df6db,cts,0.1,0.0,5.8,,,,"configuration and snoop table gates ad
 gating_queue,e5df6db+queue gate,cts,0.1,0.0,5.8,,,,"coarse gate per event queue tried (not committed); free tree 455 buffers in 10 levels; idle 4.867 mW, sustained 32.222 mW (15.1%)"
 gating_d40,e5df6db,cts,,,,,,,"as gating_coarse with sink clusters up to 40 um; idle 4.510 mW, sustained 31.062 mW (14.5%); not kept"
 gating_d60,e5df6db,cts,,,,,,,"as gating_coarse with sink clusters up to 60 um; idle 5.035 mW, sustained 31.498 mW (16.0%); not kept"
+cts_base,6fde5ad,cts,0.7,0.0,4.6,,,,"power check at the clock tree stage: idle 4.732 mW, sustained 31.305 mW (15.1%); free tree 398 buffers, 123 driving one pin"
+cts_max_skew20,6fde5ad,cts,1.9,0.0,0.2,,,,"as cts_base with -max_skew 20: idle 4.576 mW, sustained 33.261 mW (13.8%); 2482 hold buffers, hold margin not reached; not kept"
+cts_no_insertion,6fde5ad,cts,3.6,0.0,4.1,,,,"as cts_base with -no_insertion_delay: skew 178 ps; idle 5.503 mW, sustained 34.135 mW (16.1%); not kept"
