@@ -77,7 +77,10 @@ First review
        drive 115 flops each, so gating slack is about -117 ps at SS.
      - serious
      - Each gate sits beside its valid pin and drives at most 32 flops.
-     - placed timing at SS (gating checks) in the first placement run
+     - placed timing at SS (gating checks) in the first placement run; the
+       sign-off setup items at SS, which pass on the routed layout of
+       060a90d; capture gates within -13.3 and +8.5 ps of the mean arrival
+       at the clock tree stage
    * - 8
      - The core bands hold most of the logic at a utilization far above the
        spine's.
@@ -96,7 +99,8 @@ First review
      - minor
      - M6 named as the crossing layer, SRAM supply from M5 straps and via
        stacks, ``wmask_in`` tied high in the SRAM wrapper.
-     - global-route congestion over the SRAM column in the first routing run
+     - global-route congestion over the SRAM column in the first routing run;
+       the sign-off routing check, which passes on the layout of 060a90d
 
 Second review
 -------------

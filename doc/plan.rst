@@ -351,5 +351,10 @@ interface document unless it says so.
 - RCODE 0 (instruction count overflow) cannot occur: at most 31 direct
   branches of at most 2,047 instructions each are folded before a message,
   so ICNT stays below 65,536, and the encoder has no logic for it.
-- The queues hold about half of all registers; the design is 80,884 cells
-  against about 50,000 planned.
+- The queues hold about half of all registers; the design is 80,093 logic
+  cells against about 50,000 planned.
+- Idle power meets its limit with little margin (14.7% of full load against
+  15% on the routed layout of 060a90d). Most of it is the ungated trace
+  clock tree, about 400 buffers of which some 120 drive a single clock gate:
+  the tree builder gives each gate whose branch is deep a buffer of its own
+  to balance it. Small changes to the tree moved the figure by a point.

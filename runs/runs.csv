@@ -32,3 +32,5 @@ gating_d60,e5df6db,cts,,,,,,,"as gating_coarse with sink clusters up to 60 um; i
 cts_base,6fde5ad,cts,0.7,0.0,4.6,,,,"power check at the clock tree stage: idle 4.732 mW, sustained 31.305 mW (15.1%); free tree 398 buffers, 123 driving one pin"
 cts_max_skew20,6fde5ad,cts,1.9,0.0,0.2,,,,"as cts_base with -max_skew 20: idle 4.576 mW, sustained 33.261 mW (13.8%); 2482 hold buffers, hold margin not reached; not kept"
 cts_no_insertion,6fde5ad,cts,3.6,0.0,4.1,,,,"as cts_base with -no_insertion_delay: skew 178 ps; idle 5.503 mW, sustained 34.135 mW (16.1%); not kept"
+final_placed,060a90d,place_detail,21.8,0.0,-5.1,,,,"SS, ideal clocks; 80093 logic cells, 16822.5 um2 synthesized with the SRAMs"
+final_eco,060a90d,eco,18.7,0.0,6.8,0,0,,"extracted, one ECO round for hold below the 4 ps margin; own checks: idle 14.7%, single core 22.9%, IR 1.25%/1.55% at 1.25x, SLVT 5.3%, utilization 52.1%/62.3%, port skew and scan pass"
