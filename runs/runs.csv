@@ -34,3 +34,4 @@ cts_max_skew20,6fde5ad,cts,1.9,0.0,0.2,,,,"as cts_base with -max_skew 20: idle 4
 cts_no_insertion,6fde5ad,cts,3.6,0.0,4.1,,,,"as cts_base with -no_insertion_delay: skew 178 ps; idle 5.503 mW, sustained 34.135 mW (16.1%); not kept"
 final_placed,060a90d,place_detail,21.8,0.0,-5.1,,,,"SS, ideal clocks; 80093 logic cells, 16822.5 um2 synthesized with the SRAMs"
 final_eco,060a90d,eco,18.7,0.0,6.8,0,0,,"extracted, one ECO round for hold below the 4 ps margin; own checks: idle 14.7%, single core 22.9%, IR 1.25%/1.55% at 1.25x, SLVT 5.3%, utilization 52.1%/62.3%, port skew and scan pass"
+exp_capture_icgx8,021cd63+setting,eco,9.1,0.0,7.0,,0,,"trial, not landed: CAPTURE_GATE_CELL ICGx8DC_ASAP7_75t_L from the placement of 060a90d; clock slew at the 21 flops that sign-off flagged, by the flow's own TT timing (not sign-off's measure, which read 74.1 ps where this read 31.8): 31.8 -> 17.3 ps; capture gates -20.0 to +7.6 ps from the mean"

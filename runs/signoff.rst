@@ -106,3 +106,14 @@ Own checks on the same layout
    PASS single_core     6.229 mW of 27.156 mW sustained, 22.9% (limit 35%)
    PASS sustained    VDD: worst 1.00% of 0.7 V, 10 of 10 SRAMs active, 1.25% at 1.25 times power (limit 3%)
    PASS sustained    VSS: worst 1.24% of 0.7 V, 10 of 10 SRAMs active, 1.55% at 1.25 times power (limit 3%)
+
+Next step tried for the clock slew
+----------------------------------
+
+The capture gate was made an ICGx8DC in place of the ICGx4, from the same
+placement (row ``exp_capture_icgx8`` of ``runs.csv``, not landed). By the
+flow's own timing at TT, which reads 31.8 ps at the flops that sign-off
+flagged at 74.1 ps and so is not sign-off's measure, their clock slew fell to
+17.3 ps, while setup at SS after the ECO fell from +18.7 to +9.1 ps. The
+sign-off clocks check, which takes about 110 minutes on this design, has not
+been run on that layout.
