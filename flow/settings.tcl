@@ -121,7 +121,10 @@ setting HOLD_MARGIN 4
 
 # routing
 setting MIN_CLOCK_ROUTING_LAYER M4
-setting ROUTE_LAYER_ADJUSTMENT {M2-M7 0.25}
+# M6 carries no cell pins, and over the SRAM column it is the only layer
+# that runs east-west, beside the grid's via pads. At 0.25 there, 82 gcell
+# edges over the column read as overflowed, every one with free tracks.
+setting ROUTE_LAYER_ADJUSTMENT {M2-M5 0.25 M6 0.15 M7 0.25}
 setting RCX_RULES $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # A detailed route that has not converged stops after this many iterations
@@ -276,9 +279,20 @@ proc define_scenes {} {
   }
 }
 
+# The platform's RC script gives via resistance in kilohms, which lands in
+# the technology as that many ohms, so the extractor took every cut at about
+# zero. A clock net of 31 flops read 67.6 ps of slew at TT that way and
+# 74.1 ps with the cuts at their ohms, as sign-off extracts them. Values in
+# ohms a cut.
+setting VIA_RESISTANCE {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # Extracted parasitics reach the timer through a SPEF file, which every
 # OpenROAD build reads. An extraction alone leaves the timer without wires.
 proc extract_for_timing {spef} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $::env(VIA_RESISTANCE) {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef $spef

@@ -53,7 +53,9 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file join $::env(TMPDIR) ir_drop_[pid].spef]
+  extract_for_timing $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }

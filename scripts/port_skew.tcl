@@ -58,7 +58,9 @@ foreach net [$block getNets] {
 }
 source $::env(SET_RC_TCL)
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file join $::env(TMPDIR) port_skew_[pid].spef]
+  extract_for_timing $spef
+  file delete $spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement
