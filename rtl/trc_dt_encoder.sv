@@ -227,6 +227,10 @@ module trc_dt_encoder
     .msg_ready(msg_ready),
     .msg_pending(msg_pending),
     .msg_settled(msg_settled),
+    // folding ahead of a write is for the program trace alone
+    /* verilator lint_off PINCONNECTEMPTY */
+    .msg_sure(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .msg_drop(msg_drop),
     .msg_time({msg_time_high_q, msg_field1_q[17:0]}),
     .msg_field1(msg_field1_q),

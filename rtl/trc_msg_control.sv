@@ -3,11 +3,15 @@
 // one candidate message in its registers, and a written one goes to the
 // packer one field per cycle, behind a time message when its upper time bits
 // have changed. A drop or a queue loss leaves an overrun message owed, which
-// goes ahead of anything else as soon as the level allows.
+// goes ahead of anything else as soon as the level allows. With
+// CERTAIN_WRITE, a candidate that is loaded while any message would fit is
+// written for certain, and the encoder may fold the branches behind it at
+// once.
 module trc_msg_control
   import trc_pkg::*;
 #(
-  parameter int SRC = 0
+  parameter int SRC = 0,
+  parameter bit CERTAIN_WRITE = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -25,6 +29,7 @@ module trc_msg_control
   output logic msg_ready,
   output logic msg_pending,
   output logic msg_settled,
+  output logic msg_sure,
   output logic msg_drop,
   input  logic [TIME_WIDTH-1:0] msg_time,
   input  logic [63:0] msg_field1,
@@ -51,6 +56,7 @@ module trc_msg_control
   localparam logic [3:0] ECODE_OVERRUN = 4'd1;
 
   logic pending_q;
+  logic committed_q;
   logic sending_q;
   logic [1:0] next_q;
   logic overrun_pending_q;
@@ -103,7 +109,7 @@ module trc_msg_control
   assign field_free = !field_valid_q || field_ready;
   assign error_write = overrun_pending_q && !sending_q && error_fits && field_free;
   assign msg_write = pending_q && !overrun_pending_q && fits && field_free;
-  assign msg_drop = pending_q && !stall_mode && (overrun_pending_q ? !error_fits : !fits);
+  assign msg_drop = pending_q && !committed_q && !stall_mode && (overrun_pending_q ? !error_fits : !fits);
   assign single_field = !msg_field2_valid && !msg_field3_valid;
   assign move = sending_q && field_free;
 
@@ -117,7 +123,33 @@ module trc_msg_control
 
   assign msg_ready = (!pending_q && !sending_q) || (move && move_last);
   assign msg_pending = pending_q;
-  assign msg_settled = !pending_q || msg_write;
+  assign msg_settled = !pending_q || committed_q || msg_write;
+
+  // certain write
+  // With 8 words of room a cycle ago, no reservation now and no overrun
+  // message owed, the level leaves room for the longest message and its
+  // time message in the cycle after a load. We take that as the decision
+  // and never drop the candidate, so that a register write of THRESHOLD or
+  // STALL_MODE in between can only delay it.
+  logic room_ahead_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_ahead_q <= 1'b0;
+    end else begin
+      room_ahead_q <= !room_threshold[8] && room_threshold[7:0] >= 8'd8;
+    end
+  end
+
+  assign msg_sure = CERTAIN_WRITE && (stall_mode || (room_ahead_q && !reserve_q && !overrun_pending_q));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed_q <= 1'b0;
+    end else if (msg_load) begin
+      committed_q <= msg_sure;
+    end
+  end
 
   // candidate state
   always_ff @(posedge clk) begin

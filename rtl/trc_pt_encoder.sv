@@ -1,10 +1,11 @@
 // Program trace encoder of one core. We walk through the head entry in steps
 // (watchpoint, slot 0, slot 1, correlation), and each cycle either plans the
 // entry's next message into the candidate registers or folds direct branches
-// into the history, both slots at once where they fit. The history, ICNT and
-// last target run ahead as if the candidate were written. When
-// trc_msg_control drops it, we restart from the cleared state that a drop
-// leaves anyway.
+// into the history, both slots at once where they fit. When trc_msg_control
+// says that a new candidate cannot be dropped, the direct branches behind it
+// in the entry fold into the fresh history in the same cycle, so a bundle of
+// two direct branches takes one cycle even when the history fills. The
+// history, ICNT and last target run ahead as if the candidate were written.
 module trc_pt_encoder
   import trc_pkg::*;
 #(
@@ -61,6 +62,7 @@ module trc_pt_encoder
   logic msg_pending;
   logic msg_settled;
   logic msg_drop;
+  logic msg_sure;
   logic loss;
 
   // current slot
@@ -93,6 +95,7 @@ module trc_pt_encoder
   logic [15:0] pair_sum;
   logic direct;
   logic hist_full;
+  logic slot1_direct;
   logic pair_fold;
 
   assign entry_start = step_q == STEP_WATCH;
@@ -108,7 +111,8 @@ module trc_pt_encoder
   assign pair_sum = icnt_q + {5'd0, head.slot0.icnt} + {5'd0, head.slot1.icnt};
   assign direct = !slot.btype[1];
   assign hist_full = hlen_q == 6'd32;
-  assign pair_fold = head.slot1.valid && !head.slot1.btype[1] && hlen_q != 6'd31;
+  assign slot1_direct = head.slot1.valid && !head.slot1.btype[1];
+  assign pair_fold = slot1_direct && hlen_q != 6'd31;
 
   logic in_slot;
   logic plan_watch;
@@ -127,6 +131,17 @@ module trc_pt_encoder
   assign plan_branch = in_slot && slot.valid && !sync_now && !direct;
   assign plan_fold = in_slot && slot.valid && !sync_now && direct && !hist_full;
   assign plan_correlation = head_valid && step_q == STEP_CORRELATION;
+
+  // folds behind a message of the same cycle
+  // A pair that finds 30 bits splits: slot 0 completes the 31 bits of a
+  // resource full message and slot 1 starts the next history.
+  logic split_pair;
+  logic after_slot0;
+  logic fold_after;
+
+  assign split_pair = plan_fold && !at_slot1 && slot1_direct && hlen_q == 6'd31;
+  assign after_slot0 = (plan_sync || plan_branch) && !at_slot1 && slot1_direct;
+  assign fold_after = msg_sure && (plan_full || split_pair || after_slot0);
 
   // step after this one
   step_t step_after_slot;
@@ -149,10 +164,10 @@ module trc_pt_encoder
     if (plan_watch) begin
       step_next = STEP_SLOT0;
       entry_done = !(head.slot0.valid || head.slot1.valid || head.stop);
-    end else if (plan_full) begin
+    end else if (plan_full && !msg_sure) begin
       step_next = at_slot1 ? STEP_SLOT1 : STEP_SLOT0;
       entry_done = 1'b0;
-    end else if (plan_fold && !at_slot1 && pair_fold) begin
+    end else if (((plan_fold && pair_fold) || fold_after) && !at_slot1 && slot1_direct) begin
       step_next = STEP_CORRELATION;
       entry_done = !head.stop;
     end else if (plan_correlation) begin
@@ -167,18 +182,34 @@ module trc_pt_encoder
   // until the candidate is decided, because its message comes before the
   // overrun message.
   logic want_load;
+  logic fold_only;
   logic act;
+  logic fresh_fold;
   logic target_load;
   logic clear_history;
 
-  assign want_load = plan_watch || plan_sync || plan_full || (plan_branch && alen_fresh_q) || plan_correlation;
+  assign want_load = plan_watch || plan_sync || plan_full || (plan_branch && alen_fresh_q) || plan_correlation ||
+                     (split_pair && msg_sure);
   assign msg_load = want_load && msg_ready;
-  assign act = msg_load || (msg_settled && (plan_skip || plan_fold)) || loss;
+  assign fold_only = plan_skip || (plan_fold && !(split_pair && msg_sure));
+  assign act = msg_load || (msg_settled && fold_only) || loss;
+  assign fresh_fold = msg_load && fold_after;
   assign loss = !msg_pending && (take_loss || take_lost_pending);
   assign lost_ack = !msg_pending && take_lost_pending;
   assign pop = act && head_valid && !take_loss && entry_done;
   assign target_load = msg_load && (plan_sync || plan_branch);
   assign clear_history = msg_drop || loss || (msg_load && (plan_sync || plan_full || plan_branch || plan_correlation));
+
+  // history that starts behind the message
+  logic [10:0] first_icnt;
+  logic first_taken;
+  logic second_fresh;
+  logic [15:0] fresh_icnt;
+
+  assign first_icnt = plan_full ? slot.icnt : head.slot1.icnt;
+  assign first_taken = plan_full ? slot.btype[0] : head.slot1.btype[0];
+  assign second_fresh = plan_full && !at_slot1 && slot1_direct;
+  assign fresh_icnt = {5'd0, first_icnt} + (second_fresh ? {5'd0, head.slot1.icnt} : 16'd0);
 
   // The loaded message counts for the stall until the FIFO level shows its
   // words, which is from the cycle after reserve.
@@ -214,6 +245,10 @@ module trc_pt_encoder
       icnt_q <= '0;
       hist_q <= 32'd1;
       hlen_q <= 6'd1;
+    end else if (fresh_fold) begin
+      icnt_q <= fresh_icnt;
+      hist_q <= second_fresh ? {30'd1, first_taken, head.slot1.btype[0]} : {31'd1, first_taken};
+      hlen_q <= second_fresh ? 6'd3 : 6'd2;
     end else if (clear_history) begin
       icnt_q <= '0;
       hist_q <= 32'd1;
@@ -282,10 +317,16 @@ module trc_pt_encoder
   end
 
   // candidate fields
+  // A resource full message always carries 31 bits. A split pair sends
+  // them with slot 0 already folded in.
   logic [17:0] time_low;
+  logic [15:0] full_icnt;
+  logic [31:0] full_hist;
   logic [61:0] field1_next;
 
   assign time_low = head.event_time[17:0];
+  assign full_icnt = split_pair ? icnt_sum : icnt_q;
+  assign full_hist = split_pair ? {hist_q[30:0], slot.btype[0]} : hist_q;
 
   always_comb begin
     if (plan_watch) begin
@@ -294,8 +335,8 @@ module trc_pt_encoder
       field1_next = {6'd1, 6'd48, 5'd0, slot.icnt, slot.btype, TCODE_BRANCH_HISTORY_SYNC, SOURCE, 4'd4, time_low};
     end else if (plan_branch) begin
       field1_next = {hlen_q, alen_q, icnt_sum, slot.btype, TCODE_BRANCH_HISTORY, SOURCE, branch_len, time_low};
-    end else if (plan_full) begin
-      field1_next = {4'd0, hlen_q, icnt_q, RCODE_HISTORY, TCODE_RESOURCE_FULL, SOURCE, short_len, time_low};
+    end else if (plan_full || split_pair) begin
+      field1_next = {4'd0, 6'd32, full_icnt, RCODE_HISTORY, TCODE_RESOURCE_FULL, SOURCE, 4'd3, time_low};
     end else begin
       field1_next = {4'd0, hlen_q, icnt_q, head.evcode, TCODE_CORRELATION, SOURCE, short_len, time_low};
     end
@@ -323,7 +364,7 @@ module trc_pt_encoder
     if (!rst_n) begin
       msg_field3_q <= '0;
     end else if (msg_load && !plan_watch && !plan_sync) begin
-      msg_field3_q <= hist_q;
+      msg_field3_q <= full_hist;
     end
   end
 
@@ -351,7 +392,8 @@ module trc_pt_encoder
   assign field3_len = msg_is_branch ? {1'b0, msg_field1_q[61:56]} : {1'b0, msg_field1_q[57:52]};
 
   trc_msg_control #(
-    .SRC(SRC)
+    .SRC(SRC),
+    .CERTAIN_WRITE(1'b1)
   ) u_control (
     .clk(clk),
     .rst_n(rst_n),
@@ -367,6 +409,7 @@ module trc_pt_encoder
     .msg_ready(msg_ready),
     .msg_pending(msg_pending),
     .msg_settled(msg_settled),
+    .msg_sure(msg_sure),
     .msg_drop(msg_drop),
     .msg_time({msg_time_high_q, msg_field1_q[17:0]}),
     .msg_field1({2'b00, msg_field1_q}),
