@@ -164,7 +164,11 @@ Encoder to FIFO
   includes them from the next cycle. It decides with the current ``level``:
   in drop mode a message is written if level + words <= threshold, else
   dropped; in stall mode it waits until level + words <= 128. The overrun
-  message is written when level + 5 <= threshold. ``threshold`` is already
+  message is written when level + 5 <= threshold. The program trace encoder
+  also takes a message as written at its load when the level left 8 words
+  below the threshold in the cycle before, no reservation is in flight and
+  no overrun message is owed (or in stall mode). Such a message is never
+  dropped, and the direct branches behind it fold in the same cycle. ``threshold`` is already
   the effective value (8 to 128). A drop raises ``overrun`` for one cycle.
 
 Encoder to packer
@@ -333,10 +337,13 @@ These were found by reading the design or by unit benches, and are not yet
 mended. Each is a limit of the present design, not a breach of the
 interface document unless it says so.
 
-- The program trace encoder takes about one branch slot a cycle. A mix of
-  0.8 branches a cycle with 20% indirect already overruns its queue now and
-  then (33 overrun messages in 5,000 cycles of the bench's realistic mix).
-  The losses are reported as specified.
+- The program trace encoder takes a bundle of two direct branches in one
+  cycle, but a bundle with an indirect branch takes two cycles (indirect in
+  slot 0) or three (direct in slot 0), and one candidate register sends at
+  most one three-field message in three cycles. A mix of 0.8 branches a
+  cycle with 20% indirect still overruns its queue now and then (22 overrun
+  messages in 5,000 cycles of the bench's realistic mix at seed 1). The
+  losses are reported as specified.
 - Under long overload, the synchronization and overrun messages that follow
   every loss can keep a queue overflowing.
 - Single-field messages (watchpoint, bus response, short correlation) are
