@@ -239,8 +239,9 @@ Resets and the register port:
   acknowledged. A write may so be carried out twice (once before and once
   after the reset); since accesses have no side effects beyond the written
   value, this is harmless. From then until the reset ends ``csr_ack`` stays
-  low. Every register is cleared in any case, so software programs the block
-  again after a trace reset.
+  low. This holds for every trace reset, however soon it follows the one
+  before. Every register is cleared in any case, so software programs the
+  block again after a trace reset.
 
 A register write while sources are tracing takes effect in the trace domain at
 one cycle, between two bundles. Bundles at the core pins up to that cycle see

@@ -245,12 +245,19 @@ be sampling. Each crossing and each reset pin is bounded by
 ``set_max_delay -ignore_clock_latency 0.8`` with a hold false path, so a
 crossing cannot be placed across the die unnoticed.
 
-After a trace reset the trace side takes no access until the register side
-has replied. The register side stops acknowledging as soon as its synchronizer
+After a trace reset the trace side takes no access until it has been through
+a four-phase handshake with the register side. Its ready flag is low from the
+reset on. The register side stops acknowledging as soon as its synchronizer
 shows the pin or the ready flag low, which is within about two ``reg_clk``
-cycles. The reply leaves one ``reg_clk`` cycle after that, so any request that
-a late acknowledge dropped has already left the trace side's synchronizer, and
-the access is not carried out again after the reset.
+cycles, and replies one ``reg_clk`` cycle after it sees the flag low. The trace
+side then raises the flag, the register side takes back its reply when it sees
+that, and only then does the trace side take accesses. Any request that a late
+acknowledge dropped has left the trace side's synchronizer by then, so the
+access is not carried out again after the reset. Waiting for the reply to be
+taken back matters when two resets come close together, because the reply to
+the first can still be in the synchronizer when the second ends. The
+handshake adds about four ``reg_clk`` cycles after the end of a reset before
+an access is taken.
 
 Timing budgets
 --------------
@@ -343,8 +350,6 @@ interface document unless it says so.
   decided at most every other cycle.
 - The program trace source counts a bundle that holds only a load or store
   towards its stall count, so it can stall a core a little early.
-- Two trace resets within about three ``reg_clk`` cycles of each other can
-  get past the register port's clearing handshake.
 - Hold repair at FF adds several thousand delay buffers, most of them on
   the core input ports, whose budget runs from 0 to 520 ps after the
   registers' mean clock arrival.

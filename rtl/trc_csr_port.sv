@@ -4,9 +4,9 @@
 // the holding flops and hands it to the register map as one bus_req pulse.
 // The read data waits in a trace-side register while the acknowledge level
 // crosses back, and both levels return to zero before the next access. After
-// a trace reset the trace side takes no access until the register side has
-// seen that reset, so an acknowledge that was already on its way is never
-// followed by a second run of the same access.
+// a trace reset, trace_up and reset_seen go through a four-phase handshake of
+// their own before the trace side takes an access, so an acknowledge that was
+// already on its way is never followed by a second run of the same access.
 module trc_csr_port (
   input  logic reg_clk,
   input  logic reg_rst_n,
@@ -73,9 +73,11 @@ module trc_csr_port (
   );
 
   // trace reset as the register side sees it
-  // reset_seen is a flop behind the acknowledge decision. A request that a
-  // late acknowledge drops has therefore left the trace side's synchronizer
-  // before trace_up rises again, and the access is not run a second time.
+  // reset_seen follows trace_up alone, one flop behind the acknowledge
+  // decision, so it rises only once acknowledging has stopped. The pin is
+  // kept out of it, because a short pulse on the pin could otherwise raise
+  // and drop reset_seen while trace_up_synced still shows the state from
+  // before the reset.
   logic trace_running;
 
   assign trace_running = trace_up_synced && trace_pin_synced;
@@ -84,7 +86,7 @@ module trc_csr_port (
     if (!reg_rst_n) begin
       reset_seen <= 1'b1;
     end else begin
-      reset_seen <= !trace_running;
+      reset_seen <= !trace_up_synced;
     end
   end
 
@@ -174,9 +176,12 @@ module trc_csr_port (
     end
   end
 
-  // trace side handshake
-  logic busy;
-  logic start;
+  // reset handshake on the trace side
+  // Just after a reset, reset_seen_synced can still be high from an earlier
+  // reset. We raise trace_up on it but take accesses only once reset_seen
+  // has fallen in reply. A stale high is only left from a reset after which
+  // no access was taken, so nothing was acknowledged in between.
+  logic trace_ready;
 
   always_ff @(posedge trace_clk) begin
     if (!trace_rst_n) begin
@@ -186,7 +191,19 @@ module trc_csr_port (
     end
   end
 
-  assign start = trace_up && request_synced && !busy && !acknowledge;
+  always_ff @(posedge trace_clk) begin
+    if (!trace_rst_n) begin
+      trace_ready <= 1'b0;
+    end else if (trace_up && !reset_seen_synced) begin
+      trace_ready <= 1'b1;
+    end
+  end
+
+  // trace side handshake
+  logic busy;
+  logic start;
+
+  assign start = trace_ready && request_synced && !busy && !acknowledge;
 
   always_ff @(posedge trace_clk) begin
     if (!trace_rst_n) begin
