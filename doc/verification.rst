@@ -108,11 +108,11 @@ Runs
        every 3 cycles across a register write, from its request to its
        acknowledge.
      - The message is cut and the decoder resynchronizes. A write
-       acknowledged within four ``reg_clk`` cycles of the reset pin falling
-       was done before the reset and reads its reset value. Any other
-       waiting write is acknowledged only after the reset has ended and its
-       value is there. All other registers read their reset values, and the
-       later write is done once.
+       acknowledged before the reset pin falls, or within four ``reg_clk``
+       cycles after, was done before the reset and reads its reset value.
+       Any other waiting write is acknowledged only after the reset has
+       ended and its value is there. All other registers read their reset
+       values, and the later write is done once.
    * - ``reg_reset``
      - Every register read and written (reset values, writable bits, unlisted
        addresses, watchpoints above WATCHPOINTS); then eight register resets
@@ -348,7 +348,10 @@ below.
   the pin. An acknowledge raised in them is seen by the bench up to the fifth
   rising edge, and marks a write done before the reset even when a short
   reset has already ended. Later, ``csr_ack`` must not rise until two cycles
-  after the pin rises.
+  after the pin rises. The bench decides on a reset at a rising edge of
+  ``trace_clk`` and drops the pin at the falling edge, so an acknowledge can
+  still arrive in that half cycle. It is treated like one in the four
+  cycles, because its write was done before the reset.
 - A snoop transfer in the first cycle after ``snoop_aresetn`` is seen high
   is not driven, because AXI allows VALID only from the edge after that.
 - While ``tx_ready`` is low the output stage holds words of at most two
