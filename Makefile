@@ -210,7 +210,7 @@ TEST ?= sustained
 
 .PHONY: sim
 sim:
-	$(call simulate,$(TB_FILES),$(TB_TOP),$(SEED),+test=$(TEST))
+	$(call simulate,$(TB_FILES),$(TB_TOP),$(SEED),+test=$(TEST) +seed=$(SEED))
 
 .PHONY: clean
 clean:
