@@ -8,8 +8,9 @@ ports, the AXI4 snoop channels, ``tx_ready`` and the register port, decodes
 the words that leave the trace port, and checks every message against a
 reference model of the ten message streams in ``model/trc_ref_model.sv``.
 Each run is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` or
-``BENCH FAIL``. ``+seed=N`` changes the random traffic (default 1), and
-``+verbose`` prints every decoded message.
+``BENCH FAIL``. ``+test=FIRST+SECOND`` runs several in one simulation, with
+a trace reset between them. ``+seed=N`` changes the random traffic (default
+1), and ``+verbose`` prints every decoded message.
 
 How the bench works
 -------------------
@@ -193,8 +194,36 @@ Runs
      - Core 3's messages come out whole within 1,000 cycles and the port
        never idles. No source waits more than ARB_LIMIT plus 10 messages of
        other sources.
+   * - ``pt_loop``
+     - The program trace of one core, chosen by the seed, alone in drop mode
+       with ``tx_ready`` high. Two direct branches, taken or not at random,
+       in every bundle for 4,000 cycles. Then bundles of one indirect and
+       one direct branch, first with the indirect branch in slot 0 and then
+       in slot 1, each order one bundle every 4 cycles for 1,000 cycles and
+       one every cycle for 500.
+     - Every message against the model. The direct branches must cause no
+       overrun message, and OVERRUN reads 0 after them. The indirect parts
+       fail only on a message that does not match, and print their overrun
+       count, because no encoder rate is specified and a bundle every cycle
+       gives more words than the port sends.
+   * - ``trace_reset_pair``
+     - A read or a write of THRESHOLD[3] with two trace resets of three
+       cycles in it, 1, 2, 3 or 5 ``reg_clk`` cycles apart from fall to
+       fall. The first falls within two register cycles of the request, at a
+       random offset. The next access, a write of THRESHOLD[3] or a read of
+       ARB_LIMIT, is raised in the first register cycle after ``csr_ack`` is
+       seen low. Sixteen cases, every spacing with every pair of kinds.
+     - Every access is acknowledged within 400 register cycles. An
+       acknowledge seen up to the fifth edge after a reset's fall puts its
+       access before that reset, and any later one after it. Read data and
+       the registers read back after the case must follow from that order,
+       so a write carried out again after its acknowledge shows as a value
+       that a reset should have cleared. A request raised after a reset fell
+       must not be acknowledged within that reset's window.
 
-The sign-off configuration runs all eleven. They take about 11 seconds
+The sign-off configuration runs all thirteen, ``pt_loop`` and
+``trace_reset_pair`` in one entry (``+test=pt_loop+trace_reset_pair``),
+because it takes at most twelve. They take about 11 seconds
 together in Verilator, most of it the ``event_time`` run, whose wait for the
 upper time bits cannot be shortened from the ports. Every run also runs in
 the four-state simulator.
@@ -349,6 +378,14 @@ below.
   rising edge, and marks a write done before the reset even when a short
   reset has already ended. Later, ``csr_ack`` must not rise until two cycles
   after the pin rises.
+- With two trace resets close together, each has its own window of four
+  ``reg_clk`` cycles from its fall. The spacing of two resets is counted
+  from fall to fall, since the register side learns of a reset from its
+  fall.
+- No encoder rate is specified. A program trace source is taken to keep up
+  with two direct branches in every bundle, because they only add history
+  bits and their resource full messages need about a fifth of the port's
+  words.
 - A snoop transfer in the first cycle after ``snoop_aresetn`` is seen high
   is not driven, because AXI allows VALID only from the edge after that.
 - While ``tx_ready`` is low the output stage holds words of at most two
@@ -372,6 +409,8 @@ Known gaps
 - How many words the output stage takes, and when, is not visible at the
   ports. A stall crossing or a drop that depends on it is checked only
   between its two outcomes.
+- The ``trace_reset_pair`` run keeps every source disabled, so its resets
+  cut no message, and it interrupts accesses to THRESHOLD[3] alone.
 - RCODE 0 (instruction count past 65535) cannot be reached from the ports,
   because 32 branches of at most 2047 instructions stay below it.
 
