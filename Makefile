@@ -69,6 +69,23 @@ $(SYN_DIR)/inputs.sha: FORCE
 $(SYN_NETLIST): $(SYN_DIR)/inputs.sha
 	$(synthesize)
 
+# Registers, cells and area by unit of the synthesized netlist, the table of
+# the plan's size budget. It reads the netlist as it stands and does not
+# synthesize, so a missing netlist fails it.
+.PHONY: size-budget unit-size-cases
+size-budget:
+	python3 scripts/unit_size.py --netlist $(SYN_NETLIST) $(addprefix --liberty ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  --counts $(SYN_DIR)/reports/counts.txt --out $(SYN_DIR)/unit_size.txt
+
+# the script on a small netlist, and refused on the same netlist cut short
+unit-size-cases:
+	python3 scripts/unit_size.py --netlist tests/cases/unit_size_small.v \
+	  $(addprefix --liberty ,$(SLOW_LIBS) $(MACRO_LIBS)) --out $(BUILD)/unit_size_cases/small.txt
+	grep -q '^totals: 2 registers, 5 logic cells, 6 cells, 0 SRAMs' $(BUILD)/unit_size_cases/small.txt
+	! python3 scripts/unit_size.py --netlist tests/cases/unit_size_truncated.v \
+	  $(addprefix --liberty ,$(SLOW_LIBS) $(MACRO_LIBS)) --out $(BUILD)/unit_size_cases/truncated.txt
+	test ! -e $(BUILD)/unit_size_cases/truncated.txt
+
 # worst path into each unit of the synthesized netlist, wide nets buffered
 .PHONY: unit-paths
 unit-paths: $(SYN_NETLIST)
