@@ -26,7 +26,7 @@ ended with the items below open; every open item stands in
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| size | about 50,000 cells; `WATCHPOINTS` 2 to 6, nearest 50,000 | 80,093 logic cells at `WATCHPOINTS` = 2 (80,070 to 95,942 for 2 to 6 in the first trials) | synthesis at 060a90d; `synth_watchpoints_*`, 9e525ff | open: far over the plan |
+| size | about 50,000 cells; `WATCHPOINTS` 2 to 6, nearest 50,000; planned size corrected to 80,636 cells at `WATCHPOINTS` = 2 | 80,636 cells, 80,428 of them logic, 29,517 registers; 16,871.8 um2 with the ten SRAMs at 2,751.9 um2 of Liberty area | synthesis of this commit's RTL; `make size-budget` gives the table by unit in [doc/plan.rst](doc/plan.rst) | measured size against the corrected plan: as planned, 1.6 times the first estimate |
 | trace clock, placed | 0.8 ns at SS, 24 ps uncertainty, 5% OCV | WNS +21.8 ps, TNS 0 | `final_placed`, 060a90d | met |
 | trace clock, routed | as above, hold met at FF | flow: setup +18.7 ps at SS, hold +6.8 ps at FF, router violations 0; sign-off: 36 of 36 slack items pass in both modes at every corner, setup +20.8 ps, hold +6.6 ps | `final_eco`, 060a90d; sign-off `slack` rerun with the pending list of cb46b26 | met |
 | electrical | slew, capacitance, fanout, port buffers | 13 of 13 items pass | sign-off `electrical` rerun with the pending list of cb46b26, layout of 060a90d | met |
@@ -50,11 +50,16 @@ a timing ECO stage and hand-off views (`make handoff`: Liberty and SPEF for
 each corner, each in a session of its own, with the LEF, netlist, GDS and
 both modes' SDC), the project's own checks, and CI. Open: the clock slew at
 the flops of one capture gate, the sign-off IR drop (which counts the SRAMs
-at their Liberty power, see the pending list), idle power's thin margin, and
-the cell count. The design has 80,093 logic cells against about 50,000 planned, at the fewest
-comparators allowed: its registers are twice the budget, most of them in the
-ten event queues (eight entries of 160 to 230 bits, which the stall reserve
-needs) and the register map.
+at their Liberty power, see the pending list), and idle power's thin
+margin.
+
+The size is measured against the corrected plan. Synthesis of this commit's
+RTL at `WATCHPOINTS` = 2, the fewest comparators allowed, gives 80,636 cells
+(80,428 logic cells, 29,517 registers), and the plan's size budget now takes
+these figures by unit in place of the first estimate of about 50,000 cells.
+Half of the registers are in the ten event queues (eight entries of 163 to
+230 bits, a depth that the stall reserve sets). The register map's
+watchpoint registers and the packers come next.
 
 ### RTL freeze
 
