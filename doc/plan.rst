@@ -259,9 +259,18 @@ that, and only then does the trace side take accesses. Any request that a late
 acknowledge dropped has left the trace side's synchronizer by then, so the
 access is not carried out again after the reset. Waiting for the reply to be
 taken back matters when two resets come close together, because the reply to
-the first can still be in the synchronizer when the second ends. The
-handshake adds about four ``reg_clk`` cycles after the end of a reset before
-an access is taken.
+the first can still be in the synchronizer when the second ends.
+
+The trace side also holds its flag low for 24 ``trace_clk`` cycles after a
+reset before it looks at the reply. For two ``reg_clk`` cycles and the
+synchronizer after the flag falls, a reply to the reset before can still be
+on its way down. Taken as the reply to the new reset, it would let the flag
+rise again before the register side has sampled it low. A reset shorter than
+a ``reg_clk`` cycle could then go unseen on the register side, and a write
+carried out after it could be acknowledged within its four cycles. The wait
+is long enough for a ``reg_clk`` period of up to 8.8 ns. In simulation the
+trace side takes accesses again 32 to 38 ns (seven to eight ``reg_clk``
+cycles) after the end of a reset.
 
 Timing budgets
 --------------

@@ -6,7 +6,8 @@
 // crosses back, and both levels return to zero before the next access. After
 // a trace reset, trace_up and reset_seen go through a four-phase handshake of
 // their own before the trace side takes an access, so an acknowledge that was
-// already on its way is never followed by a second run of the same access.
+// already on its way is never followed by a second run of the same access,
+// and the register side sees every trace reset, however short.
 module trc_csr_port (
   input  logic reg_clk,
   input  logic reg_rst_n,
@@ -177,16 +178,31 @@ module trc_csr_port (
   end
 
   // reset handshake on the trace side
-  // Just after a reset, reset_seen_synced can still be high from an earlier
-  // reset. We raise trace_up on it but take accesses only once reset_seen
-  // has fallen in reply. A stale high is only left from a reset after which
-  // no access was taken, so nothing was acknowledged in between.
+  // We wait SETTLE_CYCLES after a reset before reading reset_seen_synced,
+  // because for two reg_clk periods and the synchronizer it can still carry
+  // the reply to the reset before, and trace_up would rise again before the
+  // register side had seen it low. A high after the wait is this reset's
+  // reply, or one left from a reset after which no access was taken. The 24
+  // cycles (19.2 ns) cover a reg_clk period of up to 8.8 ns.
+  localparam int SETTLE_CYCLES = 24;
+  logic [4:0] settle_count;
+  logic settled;
   logic trace_ready;
+
+  assign settled = settle_count == 5'(SETTLE_CYCLES);
+
+  always_ff @(posedge trace_clk) begin
+    if (!trace_rst_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 5'd1;
+    end
+  end
 
   always_ff @(posedge trace_clk) begin
     if (!trace_rst_n) begin
       trace_up <= 1'b0;
-    end else if (reset_seen_synced) begin
+    end else if (settled && reset_seen_synced) begin
       trace_up <= 1'b1;
     end
   end
