@@ -206,9 +206,8 @@ puts "cts: $sram_index SRAM clock buffers"
 # Capture gates drive their flops directly
 # The tree builder puts a buffer behind each gate and clocks the gate early
 # to make up for it, which takes that lead out of the gate's enable budget.
-# The buffers go, the gate is sized up to drive its 30 or so flops alone, and
-# it hangs one level above the leaves, so that its flops still arrive with
-# the rest of the tree.
+# Those buffers go, the gate is sized up, and it hangs one level above the
+# leaves, so that its flops still arrive with the rest of the tree.
 set gate_master [[ord::get_db] findMaster $::env(CAPTURE_GATE_CELL)]
 foreach gate $capture_gates {
   set gated [[$gate findITerm GCLK] getNet]
@@ -246,6 +245,46 @@ foreach gate $capture_gates {
   $clock connect $parent
   set gate_flop($gate) [lindex $sinks 0]
 }
+
+# Two leaf buffers under each capture gate
+# A gate that drove its 30 or so flops alone, across up to 25 um of rows,
+# read 74 ps of clock slew at TT with the cuts at their resistance, against
+# a limit of 60. The flops are split by height into two halves, each behind
+# a buffer at its centre, so that the gated net carries two buffer inputs.
+# The buffers lie behind the gate and never switch while it is off.
+set leaf_master [[ord::get_db] findMaster $::env(CAPTURE_LEAF_BUFFER)]
+set capture_leaves 0
+foreach gate $capture_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [concat [pin_location $iterm] [list $iterm]]
+    }
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+    set x [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $leaf_master capture_leaf_$capture_leaves]
+    set net [odb::dbNet_create $block capture_leaf_net_$capture_leaves]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {$x - [$leaf_master getWidth] / 2}] [expr {$y - [$leaf_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr capture_leaves
+  }
+}
+puts "cts: $capture_leaves leaf buffers under the capture gates"
 
 # The gate and its load take about as long as a leaf buffer, give or take a
 # level. A gate whose flops come out more than a buffer's delay after the

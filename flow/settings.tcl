@@ -104,6 +104,7 @@ setting CTS_WIRE_LAYER M5
 setting CTS_SINK_CLUSTER_SIZE 24
 setting CTS_SINK_CLUSTER_DIAMETER 20
 setting CAPTURE_GATE_CELL ICGx4_ASAP7_75t_L
+setting CAPTURE_LEAF_BUFFER BUFx6f_ASAP7_75t_L
 setting CTS_GATE_LATE_LIMIT 20
 setting CTS_GATE_EARLY_LIMIT 20
 
@@ -122,9 +123,11 @@ setting HOLD_MARGIN 4
 # routing
 setting MIN_CLOCK_ROUTING_LAYER M4
 # M6 carries no cell pins, and over the SRAM column it is the only layer
-# that runs east-west, beside the grid's via pads. At 0.25 there, 82 gcell
-# edges over the column read as overflowed, every one with free tracks.
-setting ROUTE_LAYER_ADJUSTMENT {M2-M5 0.25 M6 0.15 M7 0.25}
+# that runs east-west. There the grid's via stacks from M5 to M8 leave M6
+# pads 1.5 um high every 2.5 um, which global routing counts as blockages.
+# With the layer adjusted by 0.25, 82 gcell edges over the column read as
+# overflowed, every one with free tracks. 0.05 still left 6.
+setting ROUTE_LAYER_ADJUSTMENT {M2-M5 0.25 M6 0.0 M7 0.25}
 setting RCX_RULES $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # A detailed route that has not converged stops after this many iterations
