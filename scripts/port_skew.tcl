@@ -154,6 +154,19 @@ foreach {interface clock inputs outputs} $interfaces {
   }
 }
 
+# Clock slew at the register clock pins, for the record. Sign-off judges
+# it at TT against 60 ps.
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+puts "port_skew: worst clock pin slews at $::env(CORNER) of [llength $slews]"
+foreach entry [lrange $slews 0 19] {
+  puts [format "  %6.1f ps  %s" {*}$entry]
+}
+puts [format "FIGURE clock_slew_max_%s_ps %.1f" $::env(CORNER) [lindex $slews 0 0]]
+
 if {$failures} {
   fail "$failures interfaces have port registers beyond their limit at $::env(CORNER)"
 }
