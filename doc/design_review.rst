@@ -163,3 +163,47 @@ Second review
      - The effective threshold is at least 8 words, room for an overrun
        message, a time message and the longest message.
      - ``overrun`` with THRESHOLD = 2
+
+Closure review
+--------------
+
+These cases came from the plan's own list of known weaknesses when the
+layout was closed, after the RTL freeze. Each fix is an RTL change after the
+freeze, and its commit names the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A core in a tight loop retires two direct branches every cycle. With
+       only its program trace enabled and the port idle, the encoder took
+       about 0.8 bundles a cycle, because the history filled every 15 or 16
+       bundles and its resource full message cost one to two extra cycles,
+       and the queue overflowed.
+     - serious
+     - The message control tells the encoder when a loaded message is
+       certain to be written, and the encoder then folds the direct
+       branches behind it in the same cycle. A pair that meets a history
+       one bit short of full is split across the message.
+     - ``pt_loop``: two direct branches in every bundle for 4,000 cycles in
+       drop mode, no overrun and every message as the model's, then bundles
+       with one indirect and one direct branch in each slot order
+   * - 2
+     - Two trace resets within about three ``reg_clk`` cycles of each other:
+       the register side still answered the first when the trace side left
+       the second, so the trace side ran an access again after its
+       acknowledge.
+     - serious
+     - The trace side's reset state and the register side's reply form a
+       four-phase handshake of their own after every trace reset. The trace
+       side takes an access only once the reply has been raised and lowered
+       again.
+     - ``trace_reset_pair``: two pulses 1, 2, 3 and 5 ``reg_clk`` cycles
+       apart inside a read and inside a write, then an access in the first
+       cycle after
