@@ -129,18 +129,31 @@ $(FINAL_VIEWS): $(FINAL_DB)
 .PHONY: layout
 layout: $(FINAL_DB) $(FINAL_VIEWS)
 
-# Hand-off views: Liberty and SPEF for each corner, each corner in a session
-# of its own, and with the slow one the abstract, netlist, GDS and the SDC of
-# each mode.
+# Hand-off views: Liberty for each mode and corner and SPEF for each corner,
+# each model in a session of its own, and with the slow functional one the
+# abstract, netlists, GDS and the SDC of each mode.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
-.PHONY: handoff
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+.PHONY: handoff handoff-check
+handoff: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/$(TOP)_$(model).lib)
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DB) flow/handoff.tcl $(LAYOUT_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
 	@mkdir -p $(@D)
-	HANDOFF_CORNER=$* $(call run_layout,handoff,$(HANDOFF_DIR)/$*.log,flow/handoff.tcl)
+	model=$*; HANDOFF_MODE=$${model%%_*} HANDOFF_CORNER=$${model#*_} \
+	$(call run_layout,handoff,$(HANDOFF_DIR)/$*.log,flow/handoff.tcl)
+
+# Every view read back in fresh OpenROAD sessions; HANDOFF_CHECK_DIR points
+# the check at another folder of views.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+
+handoff-check:
+	python3 scripts/handoff_check.py --dir $(HANDOFF_CHECK_DIR) --top $(TOP) \
+	  --corners '$(HANDOFF_CORNERS)' --modes '$(HANDOFF_MODES)' \
+	  --tech-lef $(firstword $(CHECK_LEFS)) $(addprefix --lef ,$(wordlist 2,99,$(CHECK_LEFS))) \
+	  --platform $(PLATFORM_DIR) | tee $(HANDOFF_CHECK_DIR)/check.txt
 
 # checks, unit paths and a picture of the placed design
 .PHONY: check-floorplan unit-paths-placed picture picture-final
