@@ -324,3 +324,22 @@ $(addprefix ir-drop-,$(WORKLOADS)): ir-drop-%: activity-%
 	WORKLOAD=$* ACTIVITY=$(abspath $(POWER_DIR)/$*.pins.saif) CHECK_DB=$(abspath $(CHECK_DB)) \
 	  CHECK_DIR=$(abspath $(IR_DIR)) \
 	$(call run_layout,ir_drop,$(IR_DIR)/$*.log,scripts/ir_drop.tcl)
+
+# Power by kind and unit and static IR drop of each workload on the final
+# layout, for the hand-off: activity of the final netlist, one session a
+# workload, then the tables, the worst places, the full-load voltage maps
+# and the summary against the limits.
+POWER_IR_DIR := $(BUILD)/power_ir
+POWER_IR_RUNS := $(addprefix power-ir-,$(WORKLOADS))
+
+.PHONY: power-ir $(POWER_IR_RUNS)
+power-ir: $(POWER_IR_RUNS)
+	python3 scripts/power_ir.py --dir $(POWER_IR_DIR) --netlist $(BUILD)/final/$(TOP).v \
+	  --workloads '$(WORKLOADS)' --maps $(POWER_IR_DIR)/maps
+
+$(POWER_IR_RUNS): CHECK_NETLIST := $(BUILD)/final/$(TOP).v
+$(POWER_IR_RUNS): POWER_DIR := $(POWER_IR_DIR)/activity
+$(POWER_IR_RUNS): power-ir-%: activity-%
+	WORKLOAD=$* ACTIVITY=$(abspath $(POWER_DIR)/$*.pins.saif) CHECK_DB=$(abspath $(FINAL_DB)) \
+	POWER_IR_DIR=$(abspath $(POWER_IR_DIR)) \
+	$(call run_layout,power_ir,$(POWER_IR_DIR)/$*.log,scripts/power_ir.tcl)
