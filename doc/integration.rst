@@ -52,10 +52,9 @@ block.
 Pin map
 -------
 
-Every signal pin is a small rectangle on the die edge. Pins alternate
-between two layers along an edge, the horizontal ones (M4, M6) on the west
-and east edges and the vertical ones (M5, M7) on the north and south edges.
-Positions are along the edge from the die's lower left corner.
+Every signal pin is a small rectangle on the die edge, on M4 or M6 on the
+west and east edges and on M5 or M7 on the north and south edges. Positions
+are along the edge from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1

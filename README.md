@@ -46,9 +46,10 @@ ended with the items below open; every open item stands in
 Closed: the specification and review table, the RTL (frozen, below), the
 self-checking bench with every run passing, coverage and the mutant bars
 met, constraints for both modes, the scripted flow from synthesis to GDS with
-a timing ECO stage and hand-off views (`make handoff`: Liberty and SPEF for
-each corner, each in a session of its own, with the LEF, netlist, GDS and
-both modes' SDC), the project's own checks, and CI. Open: the clock slew at
+a timing ECO stage and hand-off views (`make handoff`: Liberty of both modes
+and SPEF for each corner, each model in a session of its own, with the LEF,
+both netlists, GDS and both modes' SDC, read back by `make handoff-check`),
+the project's own checks, and CI. Open: the clock slew at
 the flops of one capture gate, the sign-off IR drop (which counts the SRAMs
 at their Liberty power, see the pending list), idle power's thin margin, and
 the cell count. The design has 80,093 logic cells against about 50,000 planned, at the fewest
@@ -86,4 +87,6 @@ through detailed placement with its floorplan and scan check, the equivalence
 of the placed netlist with the RTL, and the early sign-off of the placed
 layout. `.ci/run` installs what it needs and calls it. `make own-checks` runs
 the project's own checks (scan shift, four-state reset, Vt share, port skew,
-power ratios, IR drop); `make signoff` runs the whole sign-off.
+power ratios, IR drop); `make signoff` runs the whole sign-off. `make power-ir`
+reports power and IR drop of the three workloads on the final layout for the
+hand-off ([runs/power_ir.rst](runs/power_ir.rst)).
