@@ -35,3 +35,5 @@ cts_no_insertion,6fde5ad,cts,3.6,0.0,4.1,,,,"as cts_base with -no_insertion_dela
 final_placed,060a90d,place_detail,21.8,0.0,-5.1,,,,"SS, ideal clocks; 80093 logic cells, 16822.5 um2 synthesized with the SRAMs"
 final_eco,060a90d,eco,18.7,0.0,6.8,0,0,,"extracted, one ECO round for hold below the 4 ps margin; own checks: idle 14.7%, single core 22.9%, IR 1.25%/1.55% at 1.25x, SLVT 5.3%, utilization 52.1%/62.3%, port skew and scan pass"
 exp_capture_icgx8,021cd63+setting,eco,9.1,0.0,7.0,,0,,"trial, not landed: CAPTURE_GATE_CELL ICGx8DC_ASAP7_75t_L from the placement of 060a90d; clock slew at the 21 flops that sign-off flagged, by the flow's own TT timing (not sign-off's measure, which read 74.1 ps where this read 31.8): 31.8 -> 17.3 ps; capture gates -20.0 to +7.6 ps from the mean"
+handoff_views,060a90d,handoff,,,,,,,"views of the final layout with this branch's scripts, read back by make handoff-check: 1412 signal pins on the edges, VDD 46+28 and VSS 45+28 straps on M8+M9, blockages M1 to M7; model slack against the port budgets, setup/hold ps: func SS 79.3/45.3, TT 138.7/26.0, FF 168.6/13.7, shift SS 310.1/45.3, TT 468.5/26.0, FF 552.9/13.7"
+power_ir,060a90d,final,,,,,,,"TT, extracted, 800 ps; standard cells: sustained 31.369 mW, idle 4.677 (14.9%), single core 7.245 (23.1%); IR at 1.25x with SRAMs at 2.5/0.1 mW: sustained VDD 1.27%, VSS 1.57%; idle 0.58/0.53%; single core 0.95/0.87%"
