@@ -189,8 +189,11 @@ def check_design(arguments, folder, work, corners, modes):
             continue
         for line in re.findall(r"^DESIGN (.*)$", text, re.M):
             print(f"design: {line}")
-        for count, kind in re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", text):
-            print(f"design: {count} {kind} drivers in a SPEF (a net without loads has no parasitics)")
+        for spef, missing, loaded in re.findall(r"^DESIGN spef (\S+) unannotated (\d+) loaded (\d+)", text, re.M):
+            if int(loaded) > 0:
+                fail(f"{spef}: {loaded} drivers of loaded nets without parasitics")
+        if spefs and len(re.findall(r"^DESIGN spef ", text, re.M)) != len(spefs):
+            fail(f"not every SPEF was read, see {log}")
 
 
 def main():

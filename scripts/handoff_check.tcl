@@ -118,8 +118,20 @@ if {$view eq "design"} {
   foreach spef $::env(BLOCK_SPEFS) {
     read_spef $spef
     with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-    puts "DESIGN spef [file tail $spef]"
     puts $annotation
+    set missing 0
+    set loaded 0
+    foreach pin [regexp -all -inline -line {^ (\S+)$} $annotation] {
+      if {[string index $pin 0] eq " "} {
+        continue
+      }
+      incr missing
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        incr loaded
+      }
+    }
+    puts "DESIGN spef [file tail $spef] unannotated $missing loaded $loaded"
   }
   foreach sdc $::env(BLOCK_SDCS) {
     read_sdc $sdc
