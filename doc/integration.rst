@@ -363,5 +363,7 @@ top in OpenROAD with the abstract, applies the mode's constraints with the
 budgets on the ideal clocks, and reports setup and hold slack. The output
 checks there keep the tree delay in the clock-to-output arcs, so they are
 tighter than the block's own by the mean arrival. It links both netlists, and reads
-the three SPEF files and both resolved SDC files onto the plain one. Its
+the three SPEF files and both resolved SDC files onto the plain one, where
+every driver of a net with loads must be annotated (408 drivers of nets
+without loads, such as unused adder carries, have no parasitics). Its
 output and logs are in ``build/handoff/check/``.
