@@ -8,10 +8,7 @@ module trc_fifo
 (
   input  logic clk,
   input  logic rst_n,
-  // No reader here. Synthesis makes this unit's clock gates from its register enables.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic wr_valid,
   input  logic [63:0] wr_data,
   input  logic wr_eom,
@@ -110,6 +107,7 @@ module trc_fifo
 
   trc_sram_128x64 u_sram (
     .clk(clk),
+    .scan_en(scan_en),
     .wen(sram_write),
     .waddr(write_pointer[6:0]),
     .wdata(wr_data),
