@@ -94,20 +94,23 @@ proc clock_root {net} {
   }
 }
 
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # The tree builder puts macros on a tree of their own, balanced apart from the
-# registers, which clocked SRAMs far from the flops around them. Their clock
-# pins come off the net now and go onto the register tree once it is built.
-set sram_clock_pins {}
+# registers, which clocked SRAMs far from the flops around them. Each SRAM's
+# clock gate therefore comes off the net now and goes onto the register tree
+# once it is built.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
-  foreach name {wclk rclk} {
-    set iterm [$inst findITerm $name]
-    lappend sram_clock_pins $iterm [clock_root [$iterm getNet]]
-    $iterm disconnect
+  set gate [driver_of [[$inst findITerm wclk] getNet]]
+  if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    error "the clock of [$inst getName] comes from no clock gate"
   }
+  set clock [[$gate getInst] findITerm CLK]
+  lappend sram_gates $inst [$gate getInst] [clock_root [$clock getNet]]
+  $clock disconnect
 }
 
 # Core-port capture gates stay beside their valid pins
@@ -176,32 +179,23 @@ proc leaf_parent {iterm root} {
   return [[[[nearest_leaf $iterm $root] getInst] findITerm A] getNet]
 }
 
-# SRAM clock pins onto the register tree
+# SRAM clock gates onto the register tree
 # Both clock pins of an SRAM take 50 fF, which no leaf can carry beside its
-# flops. Each SRAM gets a buffer of its own instead, fed from the net above
-# the nearest leaf buffer, so that it sits at the same depth as those flops.
-set sram_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+# flops. Each SRAM's gate is sized up, put beside the macro's clock pins and
+# fed from the net above the nearest leaf buffer, so that it sits at the same
+# depth as those flops.
+set sram_gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
 set gap [expr {round(2 * [lindex $::env(MACRO_PLACE_HALO) 0] * [$block getDbUnitsPerMicron])}]
-set sram_index 0
-foreach {iterm root} $sram_clock_pins {
-  set inst [$iterm getInst]
-  if {![info exists sram_net($inst)]} {
-    set name clkbuf_sram_$sram_index
-    set buffer [odb::dbInst_create $block $sram_buffer $name]
-    lassign [pin_location $iterm] x y
-    $buffer setLocation [expr {[[$inst getBBox] xMin] - $gap - [$sram_buffer getWidth]}] $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [leaf_parent $iterm $root]
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    set sram_net($inst) [odb::dbNet_create $block ${name}_net]
-    $sram_net($inst) setSigType CLOCK
-    [$buffer findITerm Y] connect $sram_net($inst)
-    incr sram_index
-  }
-  $iterm connect $sram_net($inst)
+foreach {inst gate root} $sram_gates {
+  $gate swapMaster $sram_gate_master
+  lassign [pin_location [$inst findITerm wclk]] x y
+  $gate setLocation [expr {[[$inst getBBox] xMin] - $gap - [$sram_gate_master getWidth]}] $y
+  $gate setPlacementStatus PLACED
+  set clock [$gate findITerm CLK]
+  $clock connect [leaf_parent $clock $root]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
 }
-puts "cts: $sram_index SRAM clock buffers"
+puts "cts: [expr {[llength $sram_gates] / 3}] SRAM clock gates on the register tree"
 
 # Capture gates drive their flops directly
 # The tree builder puts a buffer behind each gate and clocks the gate early
