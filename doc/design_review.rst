@@ -167,9 +167,10 @@ Second review
 Closure review
 --------------
 
-These cases came from the plan's own list of known weaknesses when the
-layout was closed, after the RTL freeze. Each fix is an RTL change after the
-freeze, and its commit names the case.
+These cases came up when the layout was closed, after the RTL freeze: the
+first two from the plan's own list of known weaknesses, the others from
+sign-off and the own checks. An RTL change among the fixes names its case in
+its commit.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +208,31 @@ freeze, and its commit names the case.
      - ``trace_reset_pair``: two pulses 1, 2, 3 and 5 ``reg_clk`` cycles
        apart inside a read and inside a write, then an access in the first
        cycle after
+   * - 3
+     - Sign-off read 74.1 ps of clock slew at TT, against 60, at the flops of
+       one core-port capture gate, where the flow's own figure was 31.8 ps.
+       The own checks extracted the wires without reading them back, so they
+       timed without wires, and the extraction took every via at about zero
+       ohms.
+     - serious
+     - Extraction sets each cut layer's resistance in ohms and every check
+       reads the extracted SPEF back. Each capture gate drives two leaf
+       buffers, one at the centre of each half of its flops.
+     - ``closure_n1`` and ``closure_final`` in the run table: the worst 20
+       clock pin slews at TT in the port skew check, and the sign-off
+       ``clocks`` group
+   * - 4
+     - With wires counted, idle power read 15.2% of full load against 15%.
+       The ten SRAM clock buffers drove about 50 fF each in every idle cycle.
+     - serious
+     - Each SRAM's clock runs behind a clock gate that its read and write
+       enables open.
+     - ``idle`` and ``sustained`` in the own power check on ``closure_final``
+   * - 5
+     - Global routing left 82 gcell edges over their adjusted capacity, all
+       on M6 over the SRAM column beside the grid's via stacks, before
+       detailed routing cleaned them up.
+     - minor
+     - M6 carries no pins and is taken at its full capacity.
+     - ``closure_n1`` and ``closure_final``: no overflow after global
+       routing

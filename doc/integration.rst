@@ -133,7 +133,8 @@ Clocks and resets
    * - register port
      - ``reg_clk``, 5 ns (200 MHz)
      - ``reg_rst_n``, active low
-     - any phase against ``trace_clk``
+     - any phase against ``trace_clk``, and a period of at most 8.8 ns,
+       which the register port's wait after a trace reset assumes
    * - snoop burst counters
      - ``trace_clk``
      - ``snoop_aresetn``, active low, synchronous

@@ -55,7 +55,11 @@ ungated control flops, so the design keeps the number of those gates small:
   made the tree builder delay the rest of the tree to match, which added
   about 170 buffers to the free tree and raised idle power by a tenth.
 - Each capture slot's data flops sit behind a gate that the slot's valid pin
-  enables, and the SRAM enables are low while a FIFO is idle.
+  enables. The gate drives two leaf buffers, one at the centre of each half
+  of its flops, which keeps the clock slew at TT near 40 ps.
+- Each SRAM's clock runs behind a gate that its read and write enables open,
+  so the macro's two clock pins (about 50 fF) are still while a FIFO is
+  idle.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +289,8 @@ Timing budgets
      - 800 - 520 - 24 = 256 ps
      - flops at the pins; each slot's clock gate beside its valid pin, at most
        32 flops a gate, so the gate's enable (about 40 ps from the pin) and
-       its setup fit and the gate's lead over its flops stays small
+       its setup fit; the gate hangs one level higher in the tree than the
+       leaves, since its flops sit behind two leaf buffers of their own
    * - snoop pins to S1
      - 800 - 360 - 24 = 416 ps
      - flops at the north pins
