@@ -37,23 +37,17 @@ if {[llength $srams] != 10} {
   error "expected 10 instances of $sram_master, found [llength $srams]"
 }
 
-# Core size. The height is a whole number of rows in each of the five bands
-# and the width a multiple of 0.27 um, so that the die below comes out at
-# exactly 1.6:1 on the 1 nm grid.
+# Core size. The outline was frozen with the RTL: 52% of that netlist's cell
+# and SRAM area at 1.6:1 gave a core of CORE_BAND_ROWS rows in each of the
+# five bands and CORE_WIDTH wide, so that the die came out at exactly 1.6:1
+# on the 1 nm grid. Later netlists keep that outline.
 set aspect $::env(CORE_ASPECT_RATIO)
-set core_target [expr {($cell_area + $sram_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set band_rows [expr {int(round(sqrt($core_target * $aspect) / $bands / $row_h))}]
+set band_rows $::env(CORE_BAND_ROWS)
 set margin_x 1.08
-while 1 {
-  set core_h [expr {$band_rows * $bands * $row_h}]
-  set core_w [expr {round($core_target / $core_h / 0.27) * 0.27}]
-  set die_w [expr {$core_w + 2 * $margin_x}]
-  set die_h [expr {$aspect * $die_w}]
-  if {$die_h - $core_h >= 2.0} {
-    break
-  }
-  incr band_rows -1
-}
+set core_h [expr {$band_rows * $bands * $row_h}]
+set core_w $::env(CORE_WIDTH)
+set die_w [expr {$core_w + 2 * $margin_x}]
+set die_h [expr {$aspect * $die_w}]
 set core_x0 $margin_x
 set core_y0 [expr {floor(($die_h - $core_h) / 2 / $row_h) * $row_h}]
 set core_x1 [expr {$core_x0 + $core_w}]

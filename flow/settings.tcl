@@ -63,6 +63,8 @@ setting TYPICAL_LIB_FILES [corner_libs TT]
 # floorplan
 setting CORE_UTILIZATION 52
 setting CORE_ASPECT_RATIO 1.6
+setting CORE_BAND_ROWS 169
+setting CORE_WIDTH 142.29
 setting MACRO_PLACE_HALO {1.08 0.54}
 setting IO_PLACER_H {M4 M6}
 setting IO_PLACER_V {M5 M7}
