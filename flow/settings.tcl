@@ -272,9 +272,18 @@ proc load_fast_libraries {} {
   }
 }
 
+# Slew on data nets
+# Sign-off read up to 328 ps at SS on nets that repair had left just under
+# the cells' limit of 320 ps, so the flow's repairs aim below that limit.
+setting DATA_MAX_SLEW 290
+
 proc read_constraints {} {
   read_sdc -mode func $::env(SDC_FILE)
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $::env(DATA_MAX_SLEW) [current_design]
+  }
 }
 
 proc define_scenes {} {
