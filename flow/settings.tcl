@@ -100,7 +100,10 @@ setting PORT_BUFFER_CELL BUFx2_ASAP7_75t_L
 setting CONSTANT_PORTS {scan_en scan_mode}
 
 # clock tree
-setting CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Most of idle power is the part of the tree ahead of the clock gates, whose
+# buffers often drive one or two gates. With BUFx2 and BUFx3 to choose from
+# as well, idle power fell from 5.02 to 4.11 mW on the same placement.
+setting CTS_BUFFERS {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 setting CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 setting CTS_WIRE_LAYER M5
 setting CTS_SINK_CLUSTER_SIZE 24
