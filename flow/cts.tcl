@@ -280,6 +280,41 @@ foreach gate $capture_gates {
 }
 puts "cts: $capture_leaves leaf buffers under the capture gates"
 
+# Port registers off the smallest tree cells
+# The tree builder delays ungated flops with chains of its smallest buffers,
+# which put some port registers 50 ps and more after the mean at SS, beyond
+# the 40 ps that the port budgets allow. Every small buffer on the clock path
+# of a register at a trace_clk port is sized up.
+set small_cells [lrange $::env(CTS_BUFFERS) 0 1]
+set port_cell [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 2]]
+set port_pins {}
+foreach pin [get_fanout -from [get_ports {core*_bundle* snoop_* tx_ready}] -endpoints_only -flat] {
+  lappend port_pins $pin
+}
+foreach pin [get_fanin -to [get_ports {core*_stall tx_data* tx_valid}] -startpoints_only -flat] {
+  lappend port_pins $pin
+}
+set resized 0
+foreach name [lsort -unique [lmap pin $port_pins {get_full_name [get_cells -of_objects $pin]}]] {
+  set pin [get_pins -quiet $name/CLK]
+  while {$pin ne ""} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {$master in $small_cells} {
+      replace_cell $cell [$port_cell getName]
+      incr resized
+    } elseif {![string match BUF* $master] && ![string match ICG* $master]} {
+      break
+    }
+    set pin [get_pins [get_full_name $cell]/[expr {[string match ICG* $master] ? "CLK" : "A"}]]
+  }
+}
+puts "cts: $resized small clock buffers sized up on the paths to port registers"
+
 # The gate and its load take about as long as a leaf buffer, give or take a
 # level. A gate whose flops come out more than a buffer's delay after the
 # mean of the tree moves one level up, at most twice. One whose flops come

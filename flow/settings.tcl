@@ -101,9 +101,12 @@ setting CONSTANT_PORTS {scan_en scan_mode}
 
 # clock tree
 # Most of idle power is the part of the tree ahead of the clock gates, whose
-# buffers often drive one or two gates. With BUFx2 and BUFx3 to choose from
-# as well, idle power fell from 5.02 to 4.11 mW on the same placement.
-setting CTS_BUFFERS {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# buffers often drive one or two gates. With BUFx3 to choose from as well,
+# idle power fell from 5.02 to 4.37 mW on the same placement. BUFx2 saved a
+# little more, but its chains put port registers up to 68 ps off the mean.
+# On the paths to port registers the first two cells are sized up to the
+# third after the tree is built.
+setting CTS_BUFFERS {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 setting CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 setting CTS_WIRE_LAYER M5
 setting CTS_SINK_CLUSTER_SIZE 24
