@@ -222,7 +222,7 @@ FINAL_CHECK_VARS := CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DB=$(BUILD)/fina
   CHECK_DEF=$(BUILD)/final/$(TOP).def CLOCK_TREE_DB=$(BUILD)/final/$(TOP).odb
 
 signoff: layout
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --record
 	$(MAKE) -k own-checks $(FINAL_CHECK_VARS)
 
 # continuous integration
