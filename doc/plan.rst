@@ -624,8 +624,11 @@ interface document unless it says so.
   are in the event queues, whose depth the stall reserve sets. The
   watchpoint count is already the fewest allowed, so only shallower queues
   or narrower entries could bring the size down.
-- Idle power meets its limit with little margin (14.7% of full load against
-  15% on the routed layout of 060a90d). Most of it is the ungated trace
-  clock tree, about 400 buffers of which some 120 drive a single clock gate:
-  the tree builder gives each gate whose branch is deep a buffer of its own
-  to balance it. Small changes to the tree moved the figure by a point.
+- Idle power rests on the part of the trace clock tree ahead of the clock
+  gates, which toggles in every cycle. On one placement of the present
+  netlist it read from 13.3% to 15.6% of full load with different cells in
+  the tree (run record "Layout closure after the RTL freeze"), so a change
+  to the tree can move it by a point or two.
+- The register port's wait after a trace reset is counted in trace clock
+  cycles (24), and covers a register clock period of up to 8.8 ns. A slower
+  ``reg_clk`` would need trace-side state that survives the reset.
