@@ -72,14 +72,18 @@ is the tree ahead of the clock gates. Two changes brought it down:
 * Each SRAM's clock now runs behind a gate that its enables open (RTL). The
   ten SRAM clock buffers had driven about 50 fF each in every idle cycle,
   0.385 mW.
-* The tree builder may use BUFx2 and BUFx3. Ahead of the gates its buffers
-  often drive one or two gates. On one placement idle power fell from 5.02
-  to 4.11 mW (``trial_cts_small`` against ``trial_cts_stock``).
+* The tree builder may use BUFx3, the next cell below its smallest one
+  before. Ahead of the gates its buffers often drive one or two gates. On
+  one placement idle power fell from 5.02 to 4.37 mW, 13.8% of full load
+  (``trial_cts_x3_ports`` against ``trial_cts_stock``).
 
-The small buffers also came in chains that delay ungated flops, which put
-snoop port registers 50 ps after the mean at SS, beyond the 40 ps the port
-budgets allow. Small buffers on the clock path of a trace-clock port
-register are therefore sized up after the tree is built.
+BUFx2 as well saved a little more (13.3%, ``trial_cts_small``), but the tree
+builder delays ungated flops with chains of its smallest cells, and BUFx2
+chains put port registers 50 to 68 ps after the mean at SS, beyond the 40 ps
+that the port budgets allow. Sizing up the small cells on the clock paths of
+port registers did not cure that with BUFx2 (``trial_cts_small_ports``), and
+did with BUFx3 (within 34 ps at SS), so the tree takes BUFx3 as its smallest
+cell and the flow sizes small cells up on port-register paths.
 
 Data slew
 ---------
@@ -100,43 +104,183 @@ fixed at that of the freeze: core 142.29 x 228.15 um, die 144.45 x
 Runs
 ----
 
+Setup is the worst functional slack at SS and hold the worst at FF, both by
+the flow's extraction after the ECO stage. TNS was 0 in every run, and the
+router left no violation. The trial runs start from one placement and use 4
+threads for routing, so they differ a little from a ``make layout``.
+
 .. list-table::
    :header-rows: 1
 
    * - run
      - what changed
-     - setup SS (ps)
-     - hold FF (ps)
-     - overflow
+     - setup (ps)
+     - hold (ps)
      - idle / full load
-     - clock slew TT (ps)
+     - note
    * - ``closure_n1``
-     - RTL with the encoder and register-port fixes, capture leaf buffers,
-       M6 at full capacity, vias in ohms
+     - encoder and register-port fixes, capture leaf buffers, M6 at full
+       capacity, vias in ohms
      - +11.5
      - +6.3
-     - 0
      - 15.2%
-     - 41.5
+     - worst TT clock pin slew 41.5 ps
+   * - ``closure_b2``
+     - register-port wait after a trace reset
+     - +9.3
+     - +5.9
+     -
+     -
    * - ``closure_b3``
-     - SRAM clock gates, register-port wait after a trace reset
+     - SRAM clock gates
      - +25.4
      - +4.3
-     - 0
      - 15.1%
+     - core 143.10 um wide; sign-off data slew 328 ps on 13 pins
+   * - ``closure_b4``
+     - outline frozen
+     - +16.3
+     - +5.8
      -
+     - sign-off IR 0.72% (limit 2.4%)
    * - ``trial_cts_stock``
-     - outline frozen, data slew aim 290 ps; from the placement of
-       ``closure_b4``
-     -
-     -
-     - 0
+     - data slew aim 290 ps
+     - +19.6
+     - +6.6
      - 15.6%
      -
    * - ``trial_cts_small``
-     - as ``trial_cts_stock`` with BUFx2 and BUFx3 in the tree
+     - BUFx2 and BUFx3 in the tree
      - +6.3
      - +7.2
-     - 0
      - 13.3%
-     - 45.2
+     - port registers 52 ps off the mean at SS
+   * - ``trial_cts_small_ports``
+     - as above, small cells sized up on port-register paths
+     - +5.3
+     - +7.1
+     - 13.4%
+     - port registers 68 ps off the mean at SS
+   * - ``trial_cts_x3_ports``
+     - BUFx3 as the smallest cell, sized up on port-register paths
+     - +10.3
+     - +6.0
+     - 13.8%
+     - port registers within 34 ps; worst TT clock pin slew 45.3 ps
+
+Worst clock pin slews at TT
+---------------------------
+
+Before, by sign-off on the layout of 060a90d, func and shift alike (the
+shift mode reads the same pins); after, by the port skew check at TT on
+``trial_cts_x3_ports``, with the cuts at their resistance as sign-off
+extracts them. The release run's figure is in the sign-off record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - before (ps)
+     - clock pin
+     - after (ps)
+     - clock pin
+   * - 1
+     - 74.1
+     - ``g_core[1].u_capture.slot1_part0[0]/CLK``
+     - 45.3
+     - ``g_source[0].u_fifo.u_sram.u_macro/rclk``
+   * - 2
+     - 74.1
+     - ``g_core[1].u_capture.slot1_part0[5]/CLK``
+     - 44.8
+     - ``g_source[7].u_fifo.u_sram.u_macro/rclk``
+   * - 3
+     - 74.0
+     - ``g_core[1].u_capture.slot1_part0[4]/CLK``
+     - 44.8
+     - ``g_source[3].u_fifo.u_sram.u_macro/rclk``
+   * - 4
+     - 73.9
+     - ``g_core[1].u_capture.slot1_part0[12]/CLK``
+     - 44.7
+     - ``g_source[1].u_fifo.u_sram.u_macro/rclk``
+   * - 5
+     - 73.9
+     - ``g_core[1].u_capture.slot1_part0[7]/CLK``
+     - 44.7
+     - ``g_source[9].u_fifo.u_sram.u_macro/rclk``
+   * - 6
+     - 73.8
+     - ``g_core[1].u_capture.slot1_part0[10]/CLK``
+     - 44.5
+     - ``g_source[5].u_fifo.u_sram.u_macro/rclk``
+   * - 7
+     - 73.8
+     - ``g_core[1].u_capture.slot1_part0[3]/CLK``
+     - 43.1
+     - ``g_source[2].u_fifo.u_sram.u_macro/rclk``
+   * - 8
+     - 73.8
+     - ``g_core[1].u_capture.slot1_part0[11]/CLK``
+     - 42.4
+     - ``g_source[8].u_fifo.u_sram.u_macro/rclk``
+   * - 9
+     - 73.2
+     - ``g_core[1].u_capture.slot1_part0[8]/CLK``
+     - 41.6
+     - ``g_source[6].u_fifo.u_sram.u_macro/rclk``
+   * - 10
+     - 71.4
+     - ``g_core[1].u_capture.slot1_part0[2]/CLK``
+     - 41.4
+     - ``g_source[4].u_fifo.u_sram.u_macro/rclk``
+   * - 11
+     - 69.1
+     - ``g_core[1].u_capture.slot1_part0[6]/CLK``
+     - 40.4
+     - ``u_regs.wp_lo[142]/CLK``
+   * - 12
+     - 68.8
+     - ``g_core[1].u_capture.slot1_part0[9]/CLK``
+     - 40.4
+     - ``u_regs.wp_lo[141]/CLK``
+   * - 13
+     - 67.8
+     - ``g_core[1].u_capture.slot1_part0[1]/CLK``
+     - 40.4
+     - ``u_csr_port.read_hold[17]/CLK``
+   * - 14
+     - 64.9
+     - ``g_core[1].u_capture.slot1_part0[29]/CLK``
+     - 40.4
+     - ``u_csr_port.read_hold[18]/CLK``
+   * - 15
+     - 64.5
+     - ``g_core[1].u_capture.slot1_part0[27]/CLK``
+     - 40.4
+     - ``u_csr_port.read_hold[6]/CLK``
+   * - 16
+     - 63.6
+     - ``g_core[1].u_capture.slot1_part0[25]/CLK``
+     - 40.4
+     - ``u_regs.wp_lo[139]/CLK``
+   * - 17
+     - 63.6
+     - ``g_core[1].u_capture.slot1_part0[26]/CLK``
+     - 40.4
+     - ``u_regs.wp_lo[143]/CLK``
+   * - 18
+     - 63.5
+     - ``g_core[1].u_capture.slot1_part0[28]/CLK``
+     - 40.4
+     - ``u_csr_port.read_hold[21]/CLK``
+   * - 19
+     - 63.5
+     - ``g_core[1].u_capture.slot1_part0[30]/CLK``
+     - 40.3
+     - ``u_csr_port.read_hold[14]/CLK``
+   * - 20
+     - 63.3
+     - ``g_core[1].u_capture.slot1_part0[22]/CLK``
+     - 40.3
+     - ``u_csr_port.read_hold[19]/CLK``

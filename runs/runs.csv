@@ -37,3 +37,11 @@ final_eco,060a90d,eco,18.7,0.0,6.8,0,0,,"extracted, one ECO round for hold below
 exp_capture_icgx8,021cd63+setting,eco,9.1,0.0,7.0,,0,,"trial, not landed: CAPTURE_GATE_CELL ICGx8DC_ASAP7_75t_L from the placement of 060a90d; clock slew at the 21 flops that sign-off flagged, by the flow's own TT timing (not sign-off's measure, which read 74.1 ps where this read 31.8): 31.8 -> 17.3 ps; capture gates -20.0 to +7.6 ps from the mean"
 handoff_views,060a90d,handoff,,,,,,,"views of the final layout with this branch's scripts, read back by make handoff-check: 1412 signal pins on the edges, VDD 46+28 and VSS 45+28 straps on M8+M9, blockages M1 to M7; model slack against the port budgets, setup/hold ps: func SS 79.3/45.3, TT 138.7/26.0, FF 168.6/13.7, shift SS 310.1/45.3, TT 468.5/26.0, FF 552.9/13.7"
 power_ir,060a90d,final,,,,,,,"TT, extracted, 800 ps; standard cells: sustained 31.369 mW, idle 4.677 (14.9%), single core 7.245 (23.1%); IR at 1.25x with SRAMs at 2.5/0.1 mW: sustained VDD 1.27%, VSS 1.57%; idle 0.58/0.53%; single core 0.95/0.87%"
+closure_n1,824bbf3+c0abdad flow,eco,11.5,0.0,6.3,0,0,,"RTL with the encoder fold and the first register-port fix, capture leaf buffers, M6 at full capacity, vias in ohms; own checks with extracted wires: worst TT clock pin slew 41.5 ps, port skew pass, idle 15.2% (4.826 of 31.788 mW) over the limit; sign-off ir with the corrected limits: VDD pass, VSS 2.78% against 2.4 at g_source[7]'s SRAM"
+closure_b2,b15403c,eco,9.3,0.0,5.9,0,0,,"RTL with the register-port wait after a trace reset; no global-routing overflow"
+closure_b3,74dfc15,eco,25.4,0.0,4.3,0,0,,"SRAM clock gates; core widened to 143.10 um by the area-sized floorplan; idle 15.1% (4.797 of 31.771 mW); sign-off slack 36 of 36, electrical 11 of 13 (data slew 328 ps at SS on 13 pins)"
+closure_b4,27f99e4,eco,16.3,0.0,5.8,0,0,,"outline frozen at 144.45 x 231.12 um; sign-off ir 2 of 2 pass, worst 0.72% (5.07 mV)"
+trial_cts_stock,4215b3e with the earlier tree cells,eco,19.6,0.0,6.6,0,0,,"from the placement of 4215b3e, 4 threads; tree of BUFx4 to BUFx12f; idle 15.6% (5.024 of 32.130 mW)"
+trial_cts_small,4215b3e,eco,6.3,0.0,7.2,0,0,,"as trial_cts_stock with BUFx2 and BUFx3 in the tree; idle 13.3% (4.112 of 31.008 mW); port registers 50.1 (core) and 51.8 ps (snoop) after the mean at SS, over 40; worst TT clock pin slew 45.2 ps"
+trial_cts_small_ports,4215b3e+port sizing,eco,5.3,0.0,7.1,0,0,,"as trial_cts_small with small buffers sized up on port-register clock paths (85 cells); idle 13.4% (4.181 of 31.189 mW); core port registers 68.2 ps off the mean at SS, over 40"
+trial_cts_x3_ports,4fc4773 (4 threads),eco,10.3,0.0,6.0,0,0,,"BUFx3 as the smallest tree cell, small buffers sized up on port-register clock paths (48 cells); idle 13.8% (4.365 of 31.595 mW); port registers within 33.7 ps of the mean at SS, 26.3 at TT, 22.5 at FF; worst TT clock pin slew 45.3 ps"
