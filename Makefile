@@ -360,3 +360,9 @@ $(POWER_IR_RUNS): power-ir-%: activity-%
 	WORKLOAD=$* ACTIVITY=$(abspath $(POWER_DIR)/$*.pins.saif) CHECK_DB=$(abspath $(FINAL_DB)) \
 	POWER_IR_DIR=$(abspath $(POWER_IR_DIR)) \
 	$(call run_layout,power_ir,$(POWER_IR_DIR)/$*.log,scripts/power_ir.tcl)
+
+# sizes and checksums of the hand-off views, for the run record
+.PHONY: handoff-list
+handoff-list:
+	python3 scripts/handoff_list.py --dir $(HANDOFF_DIR) --commit $$(git rev-parse --short HEAD) \
+	  --skip .log --skip .txt --skip .rst > $(HANDOFF_DIR)/views.rst
