@@ -346,17 +346,17 @@ Size
 ----
 
 The planned size, corrected from the first estimate of about 50,000, is
-80,636 cells at ``WATCHPOINTS`` = 2. These are the standard cells of the
-synthesized netlist: 80,428 logic cells (buffers and ties aside), 29,517 of
-them registers, in 14,119.9 um2. The ten SRAMs add 2,751.9 um2 of Liberty
-area, which makes 16,871.8 um2 in all. The customer's target is about 50,000
+81,124 cells at ``WATCHPOINTS`` = 2. These are the standard cells of the
+synthesized netlist: 80,847 logic cells (buffers and ties aside), 29,522 of
+them registers, in 14,164.1 um2. The ten SRAMs add 2,751.9 um2 of Liberty
+area, which makes 16,916.0 um2 in all. The customer's target is about 50,000
 cells with ``WATCHPOINTS`` chosen from 2 to 6 nearest to it, so the design
 uses 2, the fewest allowed.
 
 The first estimate was low mainly because of the event queues. The stall
 reserve sets their depth at eight entries, and an entry holds a whole
 captured event of 163 to 230 bits, so the ten queues alone take 14,864
-registers, half of the design's, and 26,802 cells. The watchpoint registers
+registers, half of the design's, and 26,929 cells. The watchpoint registers
 of the register map (1,872 flops) and the packers' 128-bit shifters come
 next.
 
@@ -384,93 +384,93 @@ their bounds.
    * - capture and watchpoints
      - 1,012
      - 40
-     - 7,246
-     - 7,277
-     - 951.6
+     - 7,358
+     - 7,393
+     - 953.2
    * - trace control
      - 984
      - 12
-     - 1,997
-     - 1,997
-     - 377.5
+     - 2,001
+     - 2,002
+     - 378.2
    * - program trace queues
      - 6,000
      - 44
-     - 11,030
-     - 11,078
-     - 2,380.4
+     - 11,060
+     - 11,113
+     - 2,384.9
    * - data trace queues
      - 5,328
      - 44
-     - 9,515
-     - 9,553
-     - 2,088.6
+     - 9,576
+     - 9,614
+     - 2,092.4
    * - program trace encoders
      - 1,592
      - 36
-     - 6,697
-     - 6,704
-     - 978.4
+     - 6,758
+     - 6,777
+     - 989.4
    * - data trace encoders
      - 1,496
      - 32
-     - 4,606
-     - 4,610
-     - 746.1
+     - 4,679
+     - 4,684
+     - 753.1
    * - snoop capture (burst counters)
      - 2,341
      - 282
-     - 5,067
-     - 5,068
-     - 1,008.5
+     - 5,078
+     - 5,081
+     - 1,009.3
    * - snoop read and write queues
      - 3,536
      - 22
-     - 6,149
-     - 6,171
-     - 1,377.2
+     - 6,178
+     - 6,202
+     - 1,379.4
    * - snoop encoders
      - 653
      - 14
-     - 2,357
-     - 2,357
-     - 357.5
+     - 2,413
+     - 2,415
+     - 360.2
    * - packers
      - 2,100
      - 30
-     - 12,163
-     - 12,173
-     - 1,640.2
+     - 12,073
+     - 12,105
+     - 1,639.8
    * - FIFO controllers
      - 1,660
-     - 60
-     - 6,854
-     - 6,867
-     - 936.8
+     - 70
+     - 6,849
+     - 6,869
+     - 939.3
    * - arbiter
      - 481
      - 34
-     - 2,602
-     - 2,616
-     - 367.4
+     - 2,623
+     - 2,648
+     - 369.7
    * - register map
      - 2,109
      - 89
-     - 3,527
-     - 3,531
-     - 812.3
+     - 3,550
+     - 3,554
+     - 813.7
    * - register port
-     - 173
-     - 3
-     - 401
-     - 401
-     - 67.0
+     - 178
+     - 4
+     - 423
+     - 423
+     - 70.1
    * - time base
      - 48
      - 2
-     - 175
-     - 175
-     - 26.0
+     - 185
+     - 185
+     - 26.6
    * - other (reset synchronizers)
      - 4
      - 0
@@ -480,15 +480,15 @@ their bounds.
    * - output ports only
      - 0
      - 0
-     - 36
-     - 52
-     - 3.3
+     - 37
+     - 53
+     - 3.7
    * - standard cells
-     - 29,517
-     - 744
-     - 80,428
-     - 80,636
-     - 14,119.9
+     - 29,522
+     - 755
+     - 80,847
+     - 81,124
+     - 14,164.1
    * - ten SRAMs (``fakeregfile_128x64``)
      -
      -
@@ -500,7 +500,7 @@ their bounds.
      -
      -
      -
-     - 16,871.8
+     - 16,916.0
 
 The logic cells include the registers and clock gates. Every logic cell
 reaches a register or an output port, so no unit is left unplaced.
@@ -619,7 +619,7 @@ interface document unless it says so.
 - RCODE 0 (instruction count overflow) cannot occur: at most 31 direct
   branches of at most 2,047 instructions each are folded before a message,
   so ICNT stays below 65,536, and the encoder has no logic for it.
-- The design is 80,636 cells, which is the corrected plan (see Size) and
+- The design is 81,124 cells, which is the corrected plan (see Size) and
   well above the customer's target of about 50,000. Half of its registers
   are in the event queues, whose depth the stall reserve sets. The
   watchpoint count is already the fewest allowed, so only shallower queues
