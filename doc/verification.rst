@@ -416,6 +416,11 @@ Known gaps
   cut no message, and it interrupts accesses to THRESHOLD[3] alone.
 - RCODE 0 (instruction count past 65535) cannot be reached from the ports,
   because 32 branches of at most 2047 instructions stay below it.
+- Whether an SRAM's clock gate closes is not visible at the ports. A
+  mutant that holds the gate open (its enable stuck at 1) survives every
+  run; only the idle power check would show it, through the SRAM clock
+  nets that then toggle in every cycle. A bench check on the macro's clock
+  pin, which the bench does not probe today, would catch it.
 
 Code coverage
 -------------
