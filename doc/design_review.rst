@@ -218,7 +218,7 @@ its commit.
      - Extraction sets each cut layer's resistance in ohms and every check
        reads the extracted SPEF back. Each capture gate drives two leaf
        buffers, one at the centre of each half of its flops.
-     - ``closure_n1`` and ``closure_final`` in the run table: the worst 20
+     - ``closure_n1`` and ``release_6df078f`` in the run table: the worst 20
        clock pin slews at TT in the port skew check, and the sign-off
        ``clocks`` group
    * - 4
@@ -227,12 +227,12 @@ its commit.
      - serious
      - Each SRAM's clock runs behind a clock gate that its read and write
        enables open.
-     - ``idle`` and ``sustained`` in the own power check on ``closure_final``
+     - ``idle`` and ``sustained`` in the own power check on ``release_6df078f``
    * - 5
      - Global routing left 82 gcell edges over their adjusted capacity, all
        on M6 over the SRAM column beside the grid's via stacks, before
        detailed routing cleaned them up.
      - minor
      - M6 carries no pins and is taken at its full capacity.
-     - ``closure_n1`` and ``closure_final``: no overflow after global
+     - ``closure_n1`` and ``release_6df078f``: no overflow after global
        routing

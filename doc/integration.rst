@@ -151,7 +151,8 @@ synchronizer, and hold is not checked.
 
 Setup uncertainty is 24 ps and hold uncertainty 8 ps on both clocks, and the
 block's own derates are 5% early and late. The clock tree inside the block
-puts the mean arrival at the registers this far after the clock pin:
+puts the mean arrival at the registers this far after the clock pin (the
+``.arrival`` files of the hand-off views built from 6df078f):
 
 .. list-table::
    :header-rows: 1
@@ -161,13 +162,13 @@ puts the mean arrival at the registers this far after the clock pin:
      - TT (ps)
      - FF (ps)
    * - ``trace_clk``
-     - 259.25
-     - 195.24
-     - 159.28
+     - 258.59
+     - 194.88
+     - 159.17
    * - ``reg_clk``
-     - 52.39
-     - 39.82
-     - 32.85
+     - 123.37
+     - 91.65
+     - 73.23
 
 Port timing
 -----------

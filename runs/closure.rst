@@ -167,6 +167,13 @@ threads for routing, so they differ a little from a ``make layout``.
      - +6.0
      - 13.8%
      - port registers within 34 ps; worst TT clock pin slew 45.3 ps
+   * - ``release_6df078f``
+     - ``make signoff`` in a clean clone of 6df078f
+     - +10.3
+     - +6.0
+     - 13.8%
+     - the netlist and DEF of ``trial_cts_x3_ports``, bit for bit;
+       ``SIGNOFF PASS``
 
 Worst clock pin slews at TT
 ---------------------------
@@ -174,7 +181,8 @@ Worst clock pin slews at TT
 Before, by sign-off on the layout of 060a90d, func and shift alike (the
 shift mode reads the same pins); after, by the port skew check at TT on
 ``trial_cts_x3_ports``, with the cuts at their resistance as sign-off
-extracts them. The release run's figure is in the sign-off record.
+extracts them. The release run, on the same layout, read 39.2 ps at TT by
+sign-off's own measure (its ``clock_slew_ps``), which takes the rising edge.
 
 .. list-table::
    :header-rows: 1

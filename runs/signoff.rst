@@ -1,119 +1,123 @@
-Sign-off of the routed layout of 060a90d
-========================================
+Sign-off of 6df078f from a clean clone
+======================================
 
-The layout was built by ``make layout`` at 060a90d (synthesis to GDS with one
-ECO round). The sign-off command then ran every group on it with
-``--record``, which wrote ``runs/signoff.csv``; the run took 110 minutes, most
-of it in the timing audit behind the clocks, constraints and exceptions
-checks. Lines below are copied from its report. The own checks ran on the
-same layout (``make own-checks`` with the final netlist, database and DEF).
+A clean clone of commit 6df078f ran ``make signoff`` once. That target builds
+the layout from synthesis (``make layout``), runs every sign-off group with
+``--record``, which wrote ``runs/signoff.csv`` (committed as written), and
+then runs the project's own checks on the final netlist, database and DEF.
+The run started at 18:17 and the sign-off command ended after 6,954 s, most
+of it in the timing audit of the shift mode behind the clocks, constraints
+and exceptions checks. The pending list was empty. Lines below are copied
+from its report.
 
 Whole run
 ---------
 
 ::
 
+   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 67 s
-   PASS  placement    4 of 4 items passed, 83 s
-   PASS  structure    6 of 6 items passed, 111 s
-   PASS  design       14 of 14 items passed, 116 s
-   PASS  bench        15 of 15 items passed, 142 s
-   PASS  grid         7 of 7 items passed, 153 s
-   PASS  coverage     3 of 3 items passed, 298 s
-   PASS  equiv        6 of 6 items passed, 356 s
-   PASS  rtl          6 of 6 items passed, 535 s
-   PASS  lvs          7 of 7 items passed, 728 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 69 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  structure    6 of 6 items passed, 127 s
+   PASS  placement    4 of 4 items passed, 127 s
+   PASS  bench        16 of 16 items passed, 190 s
+   PASS  grid         7 of 7 items passed, 198 s
+   PASS  macros       7 of 7 items passed, 271 s
+   PASS  coverage     3 of 3 items passed, 412 s
+           note: 2 points in constant functions, or in code that constants switch off, are not counted
+   PASS  crossings    6 of 6 items passed, 426 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/trace_rst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  equiv        6 of 6 items passed, 514 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  rtl          6 of 6 items passed, 761 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  lvs          7 of 7 items passed, 936 s
            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   PASS  crossings    6 of 6 items passed, 736 s
-   FAIL  electrical   13 of 14 items passed, 923 s
-           fail pending/port_buffers: nothing fails under the pending row gabbro_trc:electrical:port_buffers: remove the row
-   PASS  parasitics   3 of 3 items passed, 926 s
-   FAIL  slack        36 of 37 items passed, 939 s
-           fail pending/setup/func/SS: nothing fails under the pending row gabbro_trc:slack:setup/func/SS: remove the row
-   PASS  corners      11 of 11 items passed, 941 s
-   PASS  macros       7 of 7 items passed, 1090 s
-   PASS  mutants      2 of 2 items passed, 1369 s
-   PASS  power        4 of 4 items passed, 1398 s
-   PASS  drc          3 of 3 items passed, 1410 s
+   PASS  electrical   13 of 13 items passed, 1192 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 1199 s
+   PASS  slack        36 of 36 items passed, 1213 s
+           note: paths that touch fakeregfile_128x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 1215 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  gatesim      24 of 24 items passed, 1555 s
+   PASS  drc          3 of 3 items passed, 1740 s
            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
            note: the deck ran on 72 of the die's 360 windows; --seed draws others
-   FAIL  gatesim      0 of 22 items passed, 1648 s
-           fail synth/test=sustained: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 2000: resynchronization word where a header belongs, with no trace reset (cycle 3)
-   FAIL  ir           0 of 2 items passed, 1683 s
-           fail drop/VDD: 3.1289 % (at most 2.4), 21.9 mV at g_source[1].u_fifo.u_sram.u_macro (121.684, 161.184)
-           fail drop/VSS: 3.8047 % (at most 2.4), 26.6 mV at g_source[7].u_fifo.u_sram.u_macro (121.684, 23.904)
-   PASS  routing      6 of 6 items passed, 1922 s
-   PASS  exceptions   3 of 3 items passed, 6625 s
-   FAIL  clocks       14 of 16 items passed, 6626 s
-           fail slew/func/TT: 74.125 ps (at most 60), g_core[1].u_capture.slot1_part0[0]$_DFF_P_/CLK; 21 of 29502 pins over
-           fail slew/shift/TT: 74.125 ps (at most 60), g_core[1].u_capture.slot1_part0[0]$_DFF_P_/CLK; 21 of 29502 pins over
-   PASS  constrained  19 of 19 items passed, 6626 s
-   PASS  sdc          23 of 23 items passed, 6628 s
-   PASS  goals        1 of 1 items passed, 0 s
-   N/A   antenna, rebuilt, frozen, levels, faults, record
-   figures: ... synth_cells=80307 die_area_um2=33385 core_area_um2=32463 cell_area_um2=17405
-            wire_length_um=6.5118e+05 power_mw=124.53 period_ns=0.8 setup_slack_ns=0.020845
-            hold_slack_ns=0.006579 ...
-   SIGNOFF FAIL gabbro_trc (not signed off): 23 passed; failed: gatesim, ir, slack, clocks, electrical
+           note: 73637 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 1790 s
+           note: survivor 19 (all): rtl/trc_sram_128x64.sv:19: g_source[9].u_fifo.u_sram.wen stuck at 1 in 'wen || ren', in the logic of g_source[9].u_fifo.u_sram.u_gate.enable
+           note: survivor 29 (all): rtl/trc_arbiter.sv:150: u_arbiter.seen_class[17] stuck at 1 in 'candidate[source] && seen_class[source][class_index]', in the logic of u_arbiter.class_request
+           note: control: set aside by rule, without proof, and redrawn: 110. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 109 (control): rtl/trc_timebase.sv:43: u_timebase.high[10] inverted in 'high + 1'b1', in the logic of u_timebase.high (Yosys's $add, pin A, bit 10 of 14)
+   PASS  power        4 of 4 items passed, 1998 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: activity is counted from 1123.6 to 5123.6 ns of the run's 7073.2
+           note: the power of fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  routing      6 of 6 items passed, 2104 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  ir           2 of 2 items passed, 2355 s
+           note: static, with ideal supplies: VDD at the 392 points of power.sources; VSS at the 352 points of power.sources
+   PASS  exceptions   3 of 3 items passed, 6949 s
+   PASS  clocks       16 of 16 items passed, 6951 s
+   PASS  constrained  19 of 19 items passed, 6951 s
+           note: timed by set_max_delay alone, with no port budget: reg_rst_n, trace_rst_n
+   PASS  sdc          23 of 23 items passed, 6954 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   figures: bench_sustain_start_ns=1123.6 bench_sustain_end_ns=5123.6 bench_throughput_gbps=40 bench_cycles=5000 bench_idle_start_ns=139.6 bench_idle_end_ns=4139.6 bench_single_core_start_ns=163.6 bench_single_core_end_ns=4163.6 synth_cells=81124 die_area_um2=33385 core_area_um2=32463 cell_area_um2=17620 wire_length_um=6.5727e+05 power_mw=39.311 period_ns=0.8 setup_slack_ns=0.006476 hold_slack_ns=0.007197 timed_endpoints=1.2071e+05 exceptions=18 excepted_endpoints=56206 max_delays_ns=0.8
+   SIGNOFF PASS gabbro_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-What each failure is
---------------------
+Main figures of ``build/signoff/gabbro_trc/report.json``: setup slack
++6.48 ps (func, SS), hold slack +7.20 ps (func and shift, FF), clock slew at
+the registers 39.2 ps at TT, port-register skew 32.8 ps, IR drop 0.74%
+(5.16 mV), power 39.31 mW in the sustained run (8.13 mW of it the SRAMs' own
+Liberty power), die 144.45 x 231.12 um (33,385.3 um2), 81,124 synthesized
+cells, 102,477 placed cells, router and DRC violations 0, 99.5% of lines and
+99.0% of branches covered, 93.3% of mutants and 95.0% of control mutants
+caught.
 
-- ``slack`` and ``electrical``: every timing and electrical item passes; the
-  two failures are pending rows from the previous layout that nothing fails
-  under any more. The rows were removed at cb46b26.
-- ``gatesim``: the bench judged the port's words from the first cycles, while
-  the netlist's registers still held their random or all-ones start values,
-  and counted an acknowledge left in the register side's start state as one
-  given in a trace reset. The bench of cb46b26 judges the port from the end of
-  the first trace reset; see the rerun below.
-- ``ir``: the sign-off takes each SRAM at its Liberty power in the sustained
-  run, 6.86 mW, and the locked ``macro_mw`` of 2.5 mW adds to that, where the
-  requirements set 2.5 mW an active SRAM. The own IR check, at 2.5 mW an
-  SRAM, reads 1.25% (VDD) and 1.55% (VSS) at 1.25 times full-load power
-  against 3%. Both items stand in ``signoff/pending`` with a 'tool:' reason.
-- ``clocks``: one core-port capture gate (an ICGx4 held at the west edge
-  beside its valid pin) drives its 31 flops directly across 19 x 25 um, and 21
-  of them see a clock slew of 74.1 ps at TT against 60. Port-register skew
-  passes at every corner (24.5 ps at SS against 40). Both items stand in
-  ``signoff/pending``.
-
-Rerun of gatesim, slack and electrical
---------------------------------------
-
-With the bench and the pending list of cb46b26, on the same layout
-(``signoff run signoff/gabbro_trc.toml --only gatesim,slack,electrical``)::
-
-   PASS  electrical   13 of 13 items passed, 534 s
-   PASS  slack        36 of 36 items passed, 538 s
-   PASS  gatesim      22 of 22 items passed, 868 s
-   figures: period_ns=0.8 setup_slack_ns=0.020845 hold_slack_ns=0.006579
-
-Own checks on the same layout
------------------------------
+Own checks of the same run
+--------------------------
 
 ::
 
-   scan_shift: PASS  (16 of 16 chains, 29502 flops)
+   scan_shift: chains of 91 to 1963 flops
+   scan_shift: PASS
+   FIGURE xcheck_unknown_samples 0 in 4431 trace cycles
+   FIGURE xcheck_accesses 7 of 7 acknowledged
    xcheck: PASS
-   PASS slvt_share               5293 of 99832 standard cells (R 85.7%, L 9.0%, SL 5.3%), limit 25%
-   PASS utilization_floorplan    52.1% of the 142.29 x 228.15 um core
-   PASS utilization_final        62.3% of the 142.29 x 228.15 um core
-   port_skew: PASS at slow, typical and fast
-   PASS idle            3.995 mW of 27.156 mW sustained, 14.7% (limit 15%)
-   PASS single_core     6.229 mW of 27.156 mW sustained, 22.9% (limit 35%)
-   PASS sustained    VDD: worst 1.00% of 0.7 V, 10 of 10 SRAMs active, 1.25% at 1.25 times power (limit 3%)
-   PASS sustained    VSS: worst 1.24% of 0.7 V, 10 of 10 SRAMs active, 1.55% at 1.25 times power (limit 3%)
+   PASS slvt_share               3832 of 102477 standard cells (R 86.6%, L 9.7%, SL 3.7%), limit 25%
+   PASS utilization_floorplan    52.4% of the 142.29 x 228.15 um core (cells 14203 um2, macros 2809 um2, taps and fill 140 um2 aside), target 52% +- 1
+   PASS utilization_final        62.9% of the 142.29 x 228.15 um core (cells 17620 um2, macros 2809 um2, taps and fill 11129 um2 aside)
+   port_skew: PASS at slow
+   port_skew: PASS at typical
+   port_skew: PASS at fast
+   PASS idle            4.365 mW of 31.595 mW sustained, 13.8% (limit 15%)
+   PASS single_core     6.954 mW of 31.595 mW sustained, 22.0% (limit 35%)
+   PASS sustained    VDD: worst 1.01% of 0.7 V (0.91% at standard cells), 10 of 10 SRAMs active, 1.26% at 1.25 times power (limit 3%)
+   PASS sustained    VSS: worst 1.27% of 0.7 V (1.27% at standard cells), 10 of 10 SRAMs active, 1.59% at 1.25 times power (limit 3%)
+   ir_drop: PASS
 
-Next step tried for the clock slew
-----------------------------------
+Port registers lie within 33.7 ps of the mean clock arrival at SS, 26.3 ps
+at TT and 22.5 ps at FF (limit 40 ps), and the worst clock pin slew at TT is
+45.3 ps by the port skew check, which takes the worst of rise and fall.
 
-The capture gate was made an ICGx8DC in place of the ICGx4, from the same
-placement (row ``exp_capture_icgx8`` of ``runs.csv``, not landed). By the
-flow's own timing at TT, which reads 31.8 ps at the flops that sign-off
-flagged at 74.1 ps and so is not sign-off's measure, their clock slew fell to
-17.3 ps, while setup at SS after the ECO fell from +18.7 to +9.1 ps. The
-sign-off clocks check, which takes about 110 minutes on this design, has not
-been run on that layout.
+Release run
+-----------
+
+``signoff run signoff/gabbro_trc.toml --release`` has not been run on this
+commit. It is a second whole run of about two hours, and did not fit in the
+working session after the run above. Until it has run, release 1.0 is not
+tagged.

@@ -11,67 +11,66 @@ flat ASAP7 block at 1.25 GHz with one sign-off level, `gabbro_trc`.
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, registers
 and message formats) and [doc/plan.rst](doc/plan.rst) (units, clocking,
-budgets, floorplan). Integration notes are in
+budgets, floorplan, size). Integration notes, with the hand-off views, are in
 [doc/integration.rst](doc/integration.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the test plan in
 [doc/verification.rst](doc/verification.rst).
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run and the own checks
-on the layout of 060a90d (recorded in [runs/signoff.rst](runs/signoff.rst))
-ended with the items below open; every open item stands in
-[signoff/pending](signoff/pending). Figures name their run (rows of
-[runs/runs.csv](runs/runs.csv)) and the commit that the run was built from.
+The layout of commit 6df078f is **signed off**: one `make signoff` in a
+clean clone of that commit ended in `SIGNOFF PASS` for `gabbro_trc` (28
+groups passed, 6 not applicable), and every own check passed on the same
+layout. The pending list is empty. The run's lines are in
+[runs/signoff.rst](runs/signoff.rst), its figures in
+[runs/signoff.csv](runs/signoff.csv), and the closure that led to it in
+[runs/closure.rst](runs/closure.rst). Release 1.0 is not yet tagged: the
+release run (`signoff run signoff/gabbro_trc.toml --release`) has not been
+run on 6df078f, and until it has, the release stays open. Later commits
+change only documents and run records.
+
+Figures that rest on the SRAM's typical-only timing view (paths through the
+SRAMs) or on its Liberty power (the sign-off power and IR figures) are
+estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| size | about 50,000 cells; `WATCHPOINTS` 2 to 6, nearest 50,000; planned size corrected to 80,636 cells at `WATCHPOINTS` = 2 | 80,636 cells, 80,428 of them logic, 29,517 registers; 16,871.8 um2 with the ten SRAMs at 2,751.9 um2 of Liberty area | synthesis of this commit's RTL; `make size-budget` gives the table by unit in [doc/plan.rst](doc/plan.rst) | measured size against the corrected plan: as planned, 1.6 times the first estimate |
-| trace clock, placed | 0.8 ns at SS, 24 ps uncertainty, 5% OCV | WNS +21.8 ps, TNS 0 | `final_placed`, 060a90d | met |
-| trace clock, routed | as above, hold met at FF | flow: setup +18.7 ps at SS, hold +6.8 ps at FF, router violations 0; sign-off: 36 of 36 slack items pass in both modes at every corner, setup +20.8 ps, hold +6.6 ps | `final_eco`, 060a90d; sign-off `slack` rerun with the pending list of cb46b26 | met |
-| electrical | slew, capacitance, fanout, port buffers | 13 of 13 items pass | sign-off `electrical` rerun with the pending list of cb46b26, layout of 060a90d | met |
-| throughput | 40 Gb/s | 40.00 Gb/s, a word every cycle | bench `test=sustained`, sign-off at 060a90d | met |
-| stall latency | within 6 cycles | 2 cycles after the crossing bundle | bench `test=stall`, sign-off at 060a90d | met |
-| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 caught | 11 of 11 runs; 99.7% of lines, 99.3% of branches; 28 of 30 and 19 of 20 | sign-off, 060a90d | met |
-| gate simulation | every run from random and all-ones starts, on the synthesized and the final netlist | 22 of 22 items pass with the bench of cb46b26 (at 060a90d the bench judged the first cycles after power-up and every run failed) | sign-off `gatesim`, layout of 060a90d, bench of cb46b26 | met |
-| equivalence, RTL, structure, crossings, LVS, DRC, routing, placement, grid, macros, parasitics, corners, power | sign-off | pass (LVS traces metal to the cells' pins; the SRAMs are black boxes) | sign-off, 060a90d | met |
-| static IR drop | 3% at 1.25 times full load, SRAMs at 2.5 mW | own check: VDD 1.25%, VSS 1.55%; sign-off: 3.13% and 3.80% against 2.4%, with each SRAM at its Liberty power plus the locked 2.5 mW | own check and sign-off `ir`, 060a90d | met by the own check; sign-off **open** (tool row) |
-| idle power | at most 15% of full load | 14.7% (3.995 of 27.156 mW) | own check, 060a90d | met, with little margin |
-| partial-load power | at most 35% of full load | 22.9% | own check, 060a90d | met |
-| SLVT share | at most 25% | 5.3% of 99,832 cells | own check, 060a90d | met |
-| port-register skew, scan shift, reset check | own checks | all pass at every corner; 16 of 16 chains | own checks, 060a90d | met |
-| clock tree | port registers within 40 ps of the mean; clock slew at most 60 ps at TT | port skew 24.5 ps at SS, 15.0 at TT, 12.1 at FF; slew 74.1 ps at 21 of 29,502 clock pins, the flops behind one core-port capture gate | sign-off `clocks`, 060a90d | **open** (slew) |
-| constraints, exceptions | sign-off | pass | sign-off `sdc`, `constrained`, `exceptions`, 060a90d | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed, 6 not applicable; pending list empty | `make signoff`, clean clone of 6df078f | met |
+| size | about 50,000 cells; `WATCHPOINTS` 2 to 6, nearest 50,000; planned size corrected to 81,124 cells at `WATCHPOINTS` = 2 | 81,124 cells, 80,847 of them logic, 29,522 registers; 16,916.0 um2 with the ten SRAMs at 2,751.9 um2 of Liberty area | synthesis in `make signoff`, 6df078f; `make size-budget` gives the table by unit in [doc/plan.rst](doc/plan.rst) | measured size against the corrected plan: as planned, 1.6 times the first estimate |
+| outline | die area 33,300 to 33,400 um2 (the RTL freeze's) | 144.45 x 231.12 um, 33,385.3 um2; utilization 52.4% at the floorplan, 62.9% final | sign-off `goals`, own check, 6df078f | met |
+| trace clock | 0.8 ns at SS, 24 ps uncertainty, 5% OCV, hold at FF, both modes | sign-off: setup +6.48 ps (func, SS), hold +7.20 ps (FF), 36 of 36 items; flow: setup +10.3 ps, hold +6.0 ps | sign-off `slack`, 6df078f | met |
+| electrical | slew, capacitance, fanout, port buffers | 13 of 13 items pass | sign-off `electrical`, 6df078f | met |
+| clock tree | clock slew at most 60 ps at TT; port registers within 40 ps of the mean | slew 39.2 ps (sign-off), 45.3 ps (own check, worst edge); port registers within 33.7 ps at SS, 26.3 at TT, 22.5 at FF | sign-off `clocks` 16 of 16, own port skew check, 6df078f | met |
+| throughput | 40 Gb/s | 40.00 Gb/s, a word every cycle | bench `test=sustained`, sign-off, 6df078f | met |
+| stall latency | within 6 cycles | 2 cycles after the crossing bundle | bench `test=stall`, sign-off, 6df078f | met |
+| bench, coverage, mutants | every run passes; 90% of lines and branches; mutant bars | 16 of 16 bench items; 99.5% of lines, 99.0% of branches; 93.3% of mutants and 95.0% of control mutants caught | sign-off, 6df078f | met |
+| gate simulation | every run from random and all-ones starts, on the synthesized and the final netlist | 24 of 24 items | sign-off `gatesim`, 6df078f | met |
+| equivalence, RTL, structure, crossings, LVS, DRC, routing, placement, grid, macros, parasitics, corners, constraints, exceptions | sign-off | pass (LVS traces metal to the cells' pins; the SRAMs are black boxes); router and DRC violations 0 | sign-off, 6df078f | met |
+| global routing | no overflow before detailed routing | 0 overflowed gcell edges | `make layout` in `make signoff`, 6df078f | met |
+| static IR drop | 3% at 1.25 times each workload, SRAMs at 2.5 mW active and 0.1 mW idle; sign-off at 2.4% | own check: VDD 1.26%, VSS 1.59% at 1.25 times full load; sign-off: 0.74% (5.16 mV) with the SRAMs at their Liberty power | own check, `make power-ir` and sign-off `ir`, 6df078f | met |
+| idle power | at most 15% of full load | 13.8% (4.365 of 31.595 mW) | own check and `make power-ir`, 6df078f | met |
+| partial-load power | at most 35% of full load | 22.0% (6.954 mW) | own check and `make power-ir`, 6df078f | met |
+| SLVT share | at most 25% | 3.7% of 102,477 cells | own check, 6df078f | met |
+| scan shift, reset check | own checks | 16 of 16 chains shift; no unknown control output after reset | own checks, 6df078f | met |
+| hand-off views | GDS, netlists, LEF abstract, Liberty at SS, TT and FF in both modes, SPEF, SDC | all built and read back ([runs/handoff.rst](runs/handoff.rst)) | `make handoff`, `make handoff-check`, clean clone of 6df078f | met |
+| release | `--release` run and tag v1.0 | not run | | **open** |
 
-Closed: the specification and review table, the RTL (frozen, below), the
-self-checking bench with every run passing, coverage and the mutant bars
-met, constraints for both modes, the scripted flow from synthesis to GDS with
-a timing ECO stage and hand-off views (`make handoff`: Liberty of both modes
-and SPEF for each corner, each model in a session of its own, with the LEF,
-both netlists, GDS and both modes' SDC, read back by `make handoff-check`),
-the project's own checks, and CI. Open: the clock slew at
-the flops of one capture gate, the sign-off IR drop (which counts the SRAMs
-at their Liberty power, see the pending list), and idle power's thin
-margin.
+Power and IR drop of the three workloads, with the voltage maps, are in
+[runs/power_ir.rst](runs/power_ir.rst). Known weaknesses of the design are
+listed at the end of [doc/plan.rst](doc/plan.rst), and the gaps of the bench
+in [doc/verification.rst](doc/verification.rst).
 
-The size is measured against the corrected plan. Synthesis of this commit's
-RTL at `WATCHPOINTS` = 2, the fewest comparators allowed, gives 80,636 cells
-(80,428 logic cells, 29,517 registers), and the plan's size budget now takes
-these figures by unit in place of the first estimate of about 50,000 cells.
-Half of the registers are in the ten event queues (eight entries of 163 to
-230 bits, a depth that the stall reserve sets). The register map's
-watchpoint registers and the packers come next.
+### Changes after the RTL freeze
 
-### RTL freeze
-
-The RTL is frozen at e5df6db. Its synthesis (at 060a90d, with the settings
-of tools/) gives 80,307 cells, 80,093 of them logic, and 16,822.5 um2 of
-cell area: 14,070.6 um2 of standard cells and 2,751.9 um2 for the ten SRAMs
-by their Liberty area. At 52% starting utilization and 1.6:1 with
-the long edge west, the floorplan makes a core of 142.29 x 228.15 um and a
-die of 144.45 um wide by 231.12 um high, 33,385 um2. From here on an RTL
-change names in its commit the report, review finding or failing test that
-calls for it.
+The RTL was frozen at e5df6db. Four RTL changes came after it, each naming
+its reason in its commit and in the closure review of
+[doc/design_review.rst](doc/design_review.rst): the program trace encoder
+folds both direct branches of a bundle in one cycle (bench `pt_loop`), the
+register port's trace reset handshake holds through two resets close
+together (bench `trace_reset_pair`, two commits), and each SRAM's clock runs
+behind a gate opened by its enables (idle power). The outline stayed that of
+the freeze: a core of 142.29 x 228.15 um and a die of 144.45 um wide by
+231.12 um high.
 
 ## Tools
 
@@ -92,6 +91,9 @@ through detailed placement with its floorplan and scan check, the equivalence
 of the placed netlist with the RTL, and the early sign-off of the placed
 layout. `.ci/run` installs what it needs and calls it. `make own-checks` runs
 the project's own checks (scan shift, four-state reset, Vt share, port skew,
-power ratios, IR drop); `make signoff` runs the whole sign-off. `make power-ir`
-reports power and IR drop of the three workloads on the final layout for the
-hand-off ([runs/power_ir.rst](runs/power_ir.rst)).
+power ratios, IR drop); `make signoff` builds the layout, runs the whole
+sign-off with `--record` and then the own checks. `make handoff` writes the
+hand-off views of the final layout and `make handoff-check` reads them back
+([runs/handoff.rst](runs/handoff.rst)); `make power-ir` reports power and IR
+drop of the three workloads on the final layout
+([runs/power_ir.rst](runs/power_ir.rst)).
