@@ -182,7 +182,7 @@ Before, by sign-off on the layout of 060a90d, func and shift alike (the
 shift mode reads the same pins); after, by the port skew check at TT on
 ``trial_cts_x3_ports``, with the cuts at their resistance as sign-off
 extracts them. The release run, on the same layout, read 39.2 ps at TT by
-sign-off's own measure (its ``clock_slew_ps``), which takes the rising edge.
+sign-off's own measure (its ``clock_slew_ps``).
 
 .. list-table::
    :header-rows: 1

@@ -26,8 +26,9 @@ layout. The pending list is empty. The run's lines are in
 [runs/signoff.csv](runs/signoff.csv), and the closure that led to it in
 [runs/closure.rst](runs/closure.rst). Release 1.0 is not yet tagged: the
 release run (`signoff run signoff/gabbro_trc.toml --release`) has not been
-run on 6df078f, and until it has, the release stays open. Later commits
-change only documents and run records.
+run on 6df078f, and until it has, the release stays open. Later commits add
+a listing of the hand-off views (`make handoff-list`) and change documents
+and run records; none touches the RTL, the constraints or the flow.
 
 Figures that rest on the SRAM's typical-only timing view (paths through the
 SRAMs) or on its Liberty power (the sign-off power and IR figures) are
