@@ -78,9 +78,9 @@ First review
      - serious
      - Each gate sits beside its valid pin and drives at most 32 flops.
      - placed timing at SS (gating checks) in the first placement run; the
-       sign-off setup items at SS, which pass on the routed layout of
-       060a90d; capture gates within -13.3 and +8.5 ps of the mean arrival
-       at the clock tree stage
+       sign-off setup items at SS, which pass on the routed layouts of
+       060a90d and 6df078f; capture gates within -13.3 and +8.5 ps of the
+       mean arrival at the clock tree stage of 060a90d
    * - 8
      - The core bands hold most of the logic at a utilization far above the
        spine's.
@@ -100,7 +100,9 @@ First review
      - M6 named as the crossing layer, SRAM supply from M5 straps and via
        stacks, ``wmask_in`` tied high in the SRAM wrapper.
      - global-route congestion over the SRAM column in the first routing run;
-       the sign-off routing check, which passes on the layout of 060a90d
+       the sign-off routing check, which passes on the layouts of 060a90d
+       and 6df078f; no global-routing overflow on 6df078f (closure review
+       row 5)
 
 Second review
 -------------
