@@ -24,11 +24,13 @@ groups passed, 6 not applicable), and every own check passed on the same
 layout. The pending list is empty. The run's lines are in
 [runs/signoff.rst](runs/signoff.rst), its figures in
 [runs/signoff.csv](runs/signoff.csv), and the closure that led to it in
-[runs/closure.rst](runs/closure.rst). Release 1.0 is not yet tagged: the
-release run (`signoff run signoff/gabbro_trc.toml --release`) has not been
-run on 6df078f, and until it has, the release stays open. Later commits add
-a listing of the hand-off views (`make handoff-list`) and change documents
-and run records; none touches the RTL, the constraints or the flow.
+[runs/closure.rst](runs/closure.rst). This commit is the candidate for release 1.0
+(annotated tag v1.0). Commits after 6df078f add a listing of the hand-off
+views (`make handoff-list`) and change documents and run records; none
+touches the RTL, the constraints or the flow. The release run, `make
+signoff` and then `signoff run signoff/gabbro_trc.toml --release` in a clean
+clone of the tagged commit, is recorded in runs/signoff.rst in the commit
+that follows the tag; until it has ended, the release row stays open.
 
 Figures that rest on the SRAM's typical-only timing view (paths through the
 SRAMs) or on its Liberty power (the sign-off power and IR figures) are
@@ -54,7 +56,7 @@ estimates.
 | SLVT share | at most 25% | 3.7% of 102,477 cells | own check, 6df078f | met |
 | scan shift, reset check | own checks | 16 of 16 chains shift; no unknown control output after reset | own checks, 6df078f | met |
 | hand-off views | GDS, netlists, LEF abstract, Liberty at SS, TT and FF in both modes, SPEF, SDC | all built and read back ([runs/handoff.rst](runs/handoff.rst)) | `make handoff`, `make handoff-check`, clean clone of 6df078f | met |
-| release | `--release` run and tag v1.0 | not run | | **open** |
+| release | `--release` run and tag v1.0 | running on this commit | `make signoff`, then `--release`, clean clone of the tagged commit | **open** |
 
 Power and IR drop of the three workloads, with the voltage maps, are in
 [runs/power_ir.rst](runs/power_ir.rst). Known weaknesses of the design are
