@@ -152,7 +152,7 @@ synchronizer, and hold is not checked.
 Setup uncertainty is 24 ps and hold uncertainty 8 ps on both clocks, and the
 block's own derates are 5% early and late. The clock tree inside the block
 puts the mean arrival at the registers this far after the clock pin (the
-``.arrival`` files of the hand-off views built from 6df078f):
+``.arrival`` files of the hand-off views of release 1.0):
 
 .. list-table::
    :header-rows: 1
