@@ -174,6 +174,13 @@ threads for routing, so they differ a little from a ``make layout``.
      - 13.8%
      - the netlist and DEF of ``trial_cts_x3_ports``, bit for bit;
        ``SIGNOFF PASS``
+   * - ``release_13479f3``
+     - ``make signoff`` and ``--release`` in a clean clone of release 1.0
+     - +10.3
+     - +6.0
+     - 13.8%
+     - the netlist and DEF of ``release_6df078f``, bit for bit;
+       ``SIGNOFF PASS`` in both runs
 
 Worst clock pin slews at TT
 ---------------------------

@@ -1,77 +1,87 @@
-Sign-off of 6df078f from a clean clone
-======================================
+Sign-off of release 1.0 from a clean clone
+==========================================
 
-A clean clone of commit 6df078f ran ``make signoff`` once. That target builds
-the layout from synthesis (``make layout``), runs every sign-off group with
-``--record``, which wrote ``runs/signoff.csv`` (committed as written), and
-then runs the project's own checks on the final netlist, database and DEF.
-The run started at 18:17 and the sign-off command ended after 6,954 s, most
-of it in the timing audit of the shift mode behind the clocks, constraints
-and exceptions checks. The pending list was empty. Lines below are copied
-from its report.
+Release 1.0 is commit 13479f3, tagged v1.0. A clean clone of that commit
+ran ``make signoff`` once and then ``signoff run signoff/gabbro_trc.toml
+--release``. ``make signoff`` builds the layout from synthesis (``make
+layout``), runs every sign-off group with ``--record``, which wrote
+``runs/signoff.csv`` (equal to the committed file, so the checkout stayed
+clean), and then runs the project's own checks on the final netlist,
+database and DEF. The run started at 21:09 UTC; the layout took 12 minutes,
+the sign-off command ended after 6,779 s, most of it in the timing audit of
+the shift mode behind the clocks, constraints and exceptions checks, and
+``make signoff`` ended at 23:18. The pending list was empty. Lines below are
+copied from the run's output.
+
+13479f3 changes only documents, run records and the listing of the hand-off
+views after 6df078f, whose clean clone was signed off first. The rebuilt
+final netlist and DEF are byte for byte those of that earlier build (equal
+MD5 sums). Every sign-off item's verdict and text and every figure of the
+two reports are equal, the bench's simulation time aside (13.2 s against
+14.7 s), and so are the own checks' lines below.
 
 Whole run
 ---------
 
 ::
 
+   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
-   N/A   frozen       the configuration freezes nothing
-   PASS  size         2 of 2 items passed, 69 s
    N/A   antenna      the kit has no antenna rules
-   PASS  design       14 of 14 items passed, 90 s
-   PASS  structure    6 of 6 items passed, 127 s
-   PASS  placement    4 of 4 items passed, 127 s
-   PASS  bench        16 of 16 items passed, 190 s
-   PASS  grid         7 of 7 items passed, 198 s
-   PASS  macros       7 of 7 items passed, 271 s
-   PASS  coverage     3 of 3 items passed, 412 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  placement    4 of 4 items passed, 100 s
+   PASS  design       14 of 14 items passed, 109 s
+   PASS  structure    6 of 6 items passed, 131 s
+   PASS  grid         7 of 7 items passed, 180 s
+   PASS  bench        16 of 16 items passed, 182 s
+   PASS  macros       7 of 7 items passed, 257 s
+   PASS  coverage     3 of 3 items passed, 376 s
            note: 2 points in constant functions, or in code that constants switch off, are not counted
-   PASS  crossings    6 of 6 items passed, 426 s
+   PASS  crossings    6 of 6 items passed, 384 s
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
            note: listed with a reason, and not verified: other/trace_rst_n
            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  equiv        6 of 6 items passed, 514 s
+   PASS  equiv        6 of 6 items passed, 443 s
            note: compared only with scan_en = 0, scan_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-   PASS  rtl          6 of 6 items passed, 761 s
+   PASS  rtl          6 of 6 items passed, 616 s
            note: compared only with scan_en = 0, scan_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-   PASS  lvs          7 of 7 items passed, 936 s
+   PASS  lvs          7 of 7 items passed, 855 s
            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   PASS  electrical   13 of 13 items passed, 1192 s
+   PASS  electrical   13 of 13 items passed, 1220 s
            note: neither Liberty nor the SDC limits fanout
-   PASS  parasitics   3 of 3 items passed, 1199 s
-   PASS  slack        36 of 36 items passed, 1213 s
+   PASS  parasitics   3 of 3 items passed, 1227 s
+   PASS  slack        36 of 36 items passed, 1242 s
            note: paths that touch fakeregfile_128x64 are estimates: the timing views are typical only
-   PASS  corners      11 of 11 items passed, 1215 s
+   PASS  corners      11 of 11 items passed, 1246 s
            note: one set of RC rules serves the slow and the fast corner
-   PASS  gatesim      24 of 24 items passed, 1555 s
-   PASS  drc          3 of 3 items passed, 1740 s
+   PASS  gatesim      24 of 24 items passed, 1504 s
+   PASS  drc          3 of 3 items passed, 1546 s
            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
            note: the deck ran on 72 of the die's 360 windows; --seed draws others
            note: 73637 markers lie in 14 rules that stock blocks break too, and are not judged
-   PASS  mutants      2 of 2 items passed, 1790 s
+   PASS  mutants      2 of 2 items passed, 1594 s
            note: survivor 19 (all): rtl/trc_sram_128x64.sv:19: g_source[9].u_fifo.u_sram.wen stuck at 1 in 'wen || ren', in the logic of g_source[9].u_fifo.u_sram.u_gate.enable
            note: survivor 29 (all): rtl/trc_arbiter.sv:150: u_arbiter.seen_class[17] stuck at 1 in 'candidate[source] && seen_class[source][class_index]', in the logic of u_arbiter.class_request
            note: control: set aside by rule, without proof, and redrawn: 110. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 109 (control): rtl/trc_timebase.sv:43: u_timebase.high[10] inverted in 'high + 1'b1', in the logic of u_timebase.high (Yosys's $add, pin A, bit 10 of 14)
-   PASS  power        4 of 4 items passed, 1998 s
+   PASS  power        4 of 4 items passed, 1672 s
            note: activity comes from a run without cell delays, so glitch power is left out
            note: activity is counted from 1123.6 to 5123.6 ns of the run's 7073.2
            note: the power of fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-   PASS  routing      6 of 6 items passed, 2104 s
-           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  ir           2 of 2 items passed, 2355 s
+   PASS  ir           2 of 2 items passed, 1985 s
            note: static, with ideal supplies: VDD at the 392 points of power.sources; VSS at the 352 points of power.sources
-   PASS  exceptions   3 of 3 items passed, 6949 s
-   PASS  clocks       16 of 16 items passed, 6951 s
-   PASS  constrained  19 of 19 items passed, 6951 s
+   PASS  routing      6 of 6 items passed, 2141 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  exceptions   3 of 3 items passed, 6775 s
+   PASS  clocks       16 of 16 items passed, 6777 s
+   PASS  constrained  19 of 19 items passed, 6778 s
            note: timed by set_max_delay alone, with no port budget: reg_rst_n, trace_rst_n
-   PASS  sdc          23 of 23 items passed, 6954 s
+   PASS  sdc          23 of 23 items passed, 6779 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -117,7 +127,79 @@ at TT and 22.5 ps at FF (limit 40 ps), and the worst clock pin slew at TT is
 Release run
 -----------
 
-``signoff run signoff/gabbro_trc.toml --release`` has not been run on this
-commit. It is a second whole run of about two hours, and did not fit in the
-working session after the run above. Until it has run, release 1.0 is not
-tagged.
+``signoff run signoff/gabbro_trc.toml --release`` ran in the same clone
+right after ``make signoff``, from 23:25 to 01:32 UTC (exit status 0). Its
+lines, copied from its output:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 93 s
+   PASS  size         2 of 2 items passed, 102 s
+   PASS  placement    4 of 4 items passed, 116 s
+   PASS  structure    6 of 6 items passed, 151 s
+   PASS  bench        16 of 16 items passed, 194 s
+   PASS  grid         7 of 7 items passed, 203 s
+   PASS  coverage     3 of 3 items passed, 300 s
+           note: 2 points in constant functions, or in code that constants switch off, are not counted
+   PASS  crossings    6 of 6 items passed, 462 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/trace_rst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  equiv        6 of 6 items passed, 521 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  rtl          6 of 6 items passed, 693 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  mutants      2 of 2 items passed, 722 s
+           note: survivor 19 (all): rtl/trc_sram_128x64.sv:19: g_source[9].u_fifo.u_sram.wen stuck at 1 in 'wen || ren', in the logic of g_source[9].u_fifo.u_sram.u_gate.enable
+           note: survivor 29 (all): rtl/trc_arbiter.sv:150: u_arbiter.seen_class[17] stuck at 1 in 'candidate[source] && seen_class[source][class_index]', in the logic of u_arbiter.class_request
+           note: control: set aside by rule, without proof, and redrawn: 110. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 109 (control): rtl/trc_timebase.sv:43: u_timebase.high[10] inverted in 'high + 1'b1', in the logic of u_timebase.high (Yosys's $add, pin A, bit 10 of 14)
+   PASS  lvs          7 of 7 items passed, 923 s
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  macros       7 of 7 items passed, 1184 s
+   PASS  electrical   13 of 13 items passed, 1347 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 1347 s
+   PASS  slack        36 of 36 items passed, 1364 s
+           note: paths that touch fakeregfile_128x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 1366 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  drc          3 of 3 items passed, 1742 s
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+           note: the deck ran on 72 of the die's 360 windows; --seed draws others
+           note: 73637 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  gatesim      24 of 24 items passed, 1790 s
+   PASS  power        4 of 4 items passed, 1989 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: activity is counted from 1123.6 to 5123.6 ns of the run's 7073.2
+           note: the power of fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  routing      6 of 6 items passed, 2202 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  ir           2 of 2 items passed, 2316 s
+           note: static, with ideal supplies: VDD at the 392 points of power.sources; VSS at the 352 points of power.sources
+   PASS  exceptions   3 of 3 items passed, 7628 s
+   PASS  clocks       16 of 16 items passed, 7629 s
+   PASS  constrained  19 of 19 items passed, 7629 s
+           note: timed by set_max_delay alone, with no port budget: reg_rst_n, trace_rst_n
+   PASS  sdc          23 of 23 items passed, 7632 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   figures: bench_sustain_start_ns=1123.6 bench_sustain_end_ns=5123.6 bench_throughput_gbps=40 bench_cycles=5000 bench_idle_start_ns=139.6 bench_idle_end_ns=4139.6 bench_single_core_start_ns=163.6 bench_single_core_end_ns=4163.6 synth_cells=81124 die_area_um2=33385 core_area_um2=32463 cell_area_um2=17620 wire_length_um=6.5727e+05 power_mw=39.311 period_ns=0.8 setup_slack_ns=0.006476 hold_slack_ns=0.007197 timed_endpoints=1.2071e+05 exceptions=18 excepted_endpoints=56206 max_delays_ns=0.8
+   SIGNOFF PASS gabbro_trc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Continuous integration
+----------------------
+
+``.ci/run`` in another clean clone of 13479f3, with an empty HOME and an
+empty environment apart from ``PATH``, passed in 18 min 39 s (00:03 to
+00:22 UTC), while the release run went on.
