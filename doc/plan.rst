@@ -40,26 +40,73 @@ Clock gating
 ~~~~~~~~~~~~
 
 With every source enabled and no events, nearly all standard-cell power is
-the ungated part of the trace clock tree, which toggles in every cycle. Its
-sinks are the clock gates that hang on it directly and the few hundred
-ungated control flops, so the design keeps the number of those gates small:
+the ungated part of the trace clock tree, which toggles in every cycle. In
+release 1.0 that tree reached 412 clock gates and 434 flops spread over the
+die, through 373 buffers that drew 3.0 of the 4.4 mW of idle power. Release
+1.1 puts a unit gate at the root of each busy unit's clock, so the tree that
+runs in every cycle reaches a few tens of gates and the flops that must see
+every edge.
+
+Unit gates
+  Each event queue, each encoder (with its message control), each packer,
+  each FIFO's logic and the arbiter clock their registers from one gate of
+  their own, 41 in all. The unit's own gates, written in the RTL or made by
+  synthesis from register enables, hang behind it. The gate is open while
+  ``rst_n`` is low and otherwise while the unit is not idle. Idle is a
+  condition on the unit's registers and inputs under which none of its
+  registers changes at the next edge: for a queue, no push, no pop and no
+  ``lost_ack`` meeting a pending loss; for a packer, nothing held, no flush,
+  no word out and no ``field_valid``; for an encoder, no candidate, nothing
+  sending, no overrun owed, no field or reservation in flight, no queue
+  entry at the head and its registers that follow the level or the threshold
+  already equal to what they would load. The condition reads registers and
+  the unit's inputs, most of them registered in the unit before, so it is
+  known early in the cycle.
+Flops on every edge
+  The capture slots' gates, the SRAM clock gates, the configuration and snoop
+  table gates, the time counter's low bits, the capture valid bits and stall
+  flops, the trace control, the snoop capture, the register port's trace
+  side and the arbiter's port registers (``tx_data``, ``tx_valid`` and the
+  ``tx_ready`` flop) stay on the free tree. Port registers behind a unit
+  gate would arrive a gate's delay late, against a skew budget of 40 ps.
+Function
+  A unit gate changes nothing that the unit does, because it closes only
+  when no register would change. Each idle condition is therefore proved,
+  not simulated: equivalence of the netlist with the RTL of release 1.0,
+  with every clock gate read as a register enable, holds only if no unit
+  gate ever closes on a register that would load a new value. A bundle, a
+  register write, a trace reset or a drop that reaches a closed unit makes
+  it not idle in the same cycle, and the unit takes its next edge. Stall
+  latency and every message are those of 1.0.
+Reset and scan
+  A trace reset opens every unit gate while it lasts, so the synchronous
+  resets take effect with the gates closed before. ``scan_en`` goes to the
+  test enable of every gate, unit gates included, so shift reaches every
+  flop. In capture (``scan_mode`` high, ``scan_en`` low) the unit gates work
+  as in function.
+Clock tree
+  A unit gate takes the place of a tree level near the root of its unit's
+  subtree: the unit's subtree is built below its gate, then the trunk to the
+  unit gates and the flops on every edge. A gate placed at a leaf instead
+  made the tree builder delay the rest of the tree to match (about 170
+  buffers more, tried in 1.0 with a gate in front of each event queue).
+  Paths between units and from unit registers to port registers are timed
+  with the propagated tree, and the port registers keep their 40 ps budget.
+
+The gates below the unit gates are those of 1.0:
 
 - Synthesis turns register enables into clock gates of up to 64 registers
   each.
-- Coarse gates in the RTL put whole groups of gates behind one: the register
-  map's configuration registers (open on a write or in reset) and each of
-  the four snoop counter tables (open on a transfer of its channel in S2 or
-  while the crossbar reset holds the counters). Their gates hold only a few
-  registers each, so the extra gate adds little insertion delay. A coarse
-  gate in front of each event queue was tried and dropped: its deep branch
-  made the tree builder delay the rest of the tree to match, which added
-  about 170 buffers to the free tree and raised idle power by a tenth.
+- The register map's configuration registers sit behind one gate (open on a
+  write or in reset), and each of the four snoop counter tables behind one
+  (open on a transfer of its channel in S2 or while the crossbar reset holds
+  the counters).
 - Each capture slot's data flops sit behind a gate that the slot's valid pin
   enables. The gate drives two leaf buffers, one at the centre of each half
   of its flops, which keeps the clock slew at TT near 40 ps.
 - Each SRAM's clock runs behind a gate that its read and write enables open,
   so the macro's two clock pins (about 50 fF) are still while a FIFO is
-  idle.
+  idle. The SRAM gate hangs on the free tree beside the macro.
 
 .. list-table::
    :header-rows: 1
