@@ -361,6 +361,31 @@ $(POWER_IR_RUNS): power-ir-%: activity-%
 	POWER_IR_DIR=$(abspath $(POWER_IR_DIR)) \
 	$(call run_layout,power_ir,$(POWER_IR_DIR)/$*.log,scripts/power_ir.tcl)
 
+# Power by clock group: every cell of a layout in its group (the free tree
+# ahead of the gates, the first gates, flops on every edge, what lies behind
+# a gate, hold and port buffers, the rest), joined with the cell power that a
+# power session wrote for each workload.
+GROUPS_DB ?= $(FINAL_DB)
+GROUPS_CELLS ?= $(POWER_IR_DIR)
+
+.PHONY: power-groups power-groups-cases
+power-groups:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(abspath $(GROUPS_DB)) GROUPS_OUT=$(abspath $(CHECKS_DIR)/clock_groups.tsv) \
+	$(call run_layout,clock_groups,$(CHECKS_DIR)/clock_groups.log,scripts/clock_groups.tcl)
+	grep -q '^clock_groups: done' $(CHECKS_DIR)/clock_groups.log
+	python3 scripts/power_groups.py --groups $(CHECKS_DIR)/clock_groups.tsv \
+	  $(foreach workload,idle single_core sustained,--cells $(workload)=$(GROUPS_CELLS)/$(workload).cells.json) \
+	  > $(CHECKS_DIR)/power_groups.txt
+	cat $(CHECKS_DIR)/power_groups.txt
+
+# the grouping on a small case, and refused where a cell has no group
+power-groups-cases:
+	python3 scripts/power_groups.py --groups tests/cases/power_groups_small.tsv \
+	  --cells idle=tests/cases/power_groups_small.json | grep -Eq '^standard cells +5 +1\.811$$'
+	! python3 scripts/power_groups.py --groups tests/cases/power_groups_small.tsv \
+	  --cells idle=tests/cases/power_groups_stray.json
+
 # sizes and checksums of the hand-off views, for the run record
 .PHONY: handoff-list
 handoff-list:

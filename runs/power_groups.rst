@@ -1,0 +1,181 @@
+Power by clock group
+====================
+
+Release 1.0's standby power is mostly clock. To see where, every cell of the
+1.0 layout was put in a group by ``make power-groups``: the trace clock tree
+from the port to the first clock gates, those gates, the flops clocked
+straight from that tree, everything behind a gate, hold and port buffers,
+and the rest. The script walks the clock nets from ``trace_clk`` and
+``reg_clk`` through buffers, inverters and gates, and joins the groups with
+the cell power that ``make power-ir`` wrote for each workload (TT, extracted
+wires, the bench's own windows). The layout and the power reports are those
+of the clean-clone build of 13479f3 (release 1.0, run ``release_13479f3``).
+
+Groups
+------
+
+Standard-cell power in mW at TT. The SRAMs are left out, as in the power
+ratio check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - idle
+     - single core
+     - sustained
+   * - trace clock tree ahead of the gates
+     - 373
+     - 3.027
+     - 3.027
+     - 3.027
+   * - first clock gates (clock pin on that tree)
+     - 412
+     - 0.353
+     - 0.476
+     - 1.476
+   * - flops on every edge
+     - 434
+     - 0.674
+     - 0.700
+     - 0.826
+   * - clock tree behind gates
+     - 2,301
+     - 0.006
+     - 0.344
+     - 3.842
+   * - gates behind gates
+     - 342
+     - 0.012
+     - 0.012
+     - 0.256
+   * - flops behind gates
+     - 28,997
+     - 0.094
+     - 1.362
+     - 15.116
+   * - register clock domain
+     - 111
+     - 0.025
+     - 0.025
+     - 0.025
+   * - hold buffers
+     - 11,249
+     - 0.001
+     - 0.029
+     - 0.525
+   * - port buffers
+     - 1,400
+     - 0.001
+     - 0.024
+     - 0.274
+   * - scan enable tree
+     - 1,012
+     - 0.000
+     - 0.000
+     - 0.000
+   * - other logic
+     - 55,846
+     - 0.172
+     - 0.955
+     - 6.227
+   * - standard cells
+     - 102,477
+     - 4.365
+     - 6.954
+     - 31.595
+
+The tree ahead of the gates draws 3.03 mW in every workload, 69% of idle
+power and 44% of single-core power. Its 373 buffers drive 846 sinks spread
+over the die (412 gates and 434 flops), fewer than three sinks a buffer,
+because the tree builder balances short gated branches against deep ones
+with buffers that drive a single gate. The gated branches draw almost
+nothing when idle (0.1 mW behind all gates together), so the gates
+themselves work and the cost is the tree that reaches them. The first gates
+and the flops on every edge add another 1.0 mW idle, mostly in their clock
+pins. Hold buffers are a small share of power (0.5 mW at full load), so
+trimming them is worth doing for setup, not for power.
+
+First gates and flops on every edge
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - first gates by kind
+     - gates
+     - idle mW
+   * - gates written in the RTL (queue entries, packer, encoder field, snoop and configuration tables)
+     - 156
+     - 0.148
+   * - gates made by synthesis from register enables
+     - 214
+     - 0.175
+   * - capture slot gates
+     - 32
+     - 0.020
+   * - SRAM clock gates
+     - 10
+     - 0.010
+
+By the unit of the flops behind them, the first gates are 22 a core queue
+(11 each), 17 a core's encoders, 8 a capture unit, 7 a FIFO, 3 a packer, 34
+in the arbiter and 22 in the snoop capture. Of the 434 flops on every edge,
+305 are loaded in every cycle by the RTL (no enable), and 129 have a narrow
+enable that synthesis did not turn into a gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - why on every edge
+   * - program and data trace encoders, 4 each
+     - 128
+     - message control state (``next_q``, ``reserve_words_q``, ``step_q``)
+       loaded in every cycle or under narrow enables
+   * - FIFOs
+     - 60
+     - read pending, kept words and the pointers' narrow enables
+   * - arbiter
+     - 50
+     - ``pop``, ``popped``, ``pop_last``, ``starved`` and the output stage,
+       loaded in every cycle
+   * - trace control, 4
+     - 36
+     - running state of both core sources
+   * - packers
+     - 30
+     - ``held``, ``flush`` and ``wr_valid``
+   * - snoop capture and snoop encoders
+     - 55
+     - the channel registers at the pins, entry and control state
+   * - event queues
+     - 30
+     - ``count``, ``head_valid`` and ``lost_pending``
+   * - time counter
+     - 17
+     - the low bits count in every cycle
+   * - capture units
+     - 16
+     - valid bits and the stall flop, at the pins
+   * - register port, resets, register map
+     - 12
+     - synchronizers and the trace side of the handshake
+
+Decision
+--------
+
+Most of the free tree's sinks belong to units that do nothing while idle:
+the event queues, the encoders, the packers, the FIFOs and the arbiter hold
+326 of the 412 first gates and 329 of the 434 flops on every edge. A
+gate at the root of each such unit, open only while the unit is not idle,
+takes them off the tree that runs in every cycle. The plan's clocking
+section (Clock gating, Unit gates) describes the change. The capture units,
+trace control, snoop capture and time counter see events at the pins in
+every cycle and stay on the free tree.
+
+The figures come from ``make power-groups`` with ``GROUPS_DB`` and
+``GROUPS_CELLS`` at the release 1.0 build's final database and power
+reports.
