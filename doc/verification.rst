@@ -398,8 +398,10 @@ Known gaps
 ----------
 
 - The priority order of the classes is not checked, only the bound on any
-  source's wait, because which sources hold a complete message at each grant
-  is not visible at the ports.
+  source's wait. The order can be seen at the ports in part: with
+  ``tx_ready`` held low until several sources hold complete messages, the
+  order of the messages after it rises shows the grants. No run does this
+  yet.
 - The rule that ``tx_valid`` never depends on ``tx_ready`` in the same cycle
   cannot be seen in a zero-delay simulation.
 - Scan ports are held off. Scan shift is simulated by the project's own scan
@@ -421,6 +423,29 @@ Known gaps
   run; only the idle power check would show it, through the SRAM clock
   nets that then toggle in every cycle. A bench check on the macro's clock
   pin, which the bench does not probe today, would catch it.
+
+The mutant check of the release 1.0 sign-off (``--release`` on a clean clone
+of 13479f3) left three mutants alive. Their tests wait for the next change
+of the bench, which stays as it is for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what would catch it
+   * - 19
+     - ``wen`` stuck at 1 in the enable of source 9's SRAM clock gate
+     - a check on the SRAM clock pin, or the idle power check
+   * - 29
+     - ``u_arbiter.seen_class`` bit 17 (source 3, class index 2) stuck at 1 in the class
+       request
+     - a run that holds ``tx_ready`` low until sources of several classes
+       hold complete messages and then checks the order of the grants
+   * - 109
+     - bit 10 of the time counter's upper part inverted in its increment
+     - a run of 2^28 cycles, or a start value of the counter near the carry,
+       which the ports cannot set
 
 Code coverage
 -------------

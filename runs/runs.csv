@@ -46,4 +46,4 @@ trial_cts_small,4215b3e,eco,6.3,0.0,7.2,0,0,,"as trial_cts_stock with BUFx2 and 
 trial_cts_small_ports,4215b3e+port sizing,eco,5.3,0.0,7.1,0,0,,"as trial_cts_small with small buffers sized up on port-register clock paths (85 cells); idle 13.4% (4.181 of 31.189 mW); core port registers 68.2 ps off the mean at SS, over 40"
 trial_cts_x3_ports,4fc4773 (4 threads),eco,10.3,0.0,6.0,0,0,,"BUFx3 as the smallest tree cell, small buffers sized up on port-register clock paths (48 cells); idle 13.8% (4.365 of 31.595 mW); port registers within 33.7 ps of the mean at SS, 26.3 at TT, 22.5 at FF; worst TT clock pin slew 45.3 ps"
 release_6df078f,6df078f,final,10.3,0.0,6.0,0,0,17619.7,"make signoff in a clean clone: SIGNOFF PASS (28 passed, 6 not applicable), sign-off setup +6.48 ps, hold +7.20 ps, clock slew 39.2 ps at TT, port skew 32.8 ps, IR 0.74%; own checks all pass: idle 13.8% (4.365 of 31.595 mW), single core 22.0%, IR 1.26%/1.59% at 1.25x, SLVT 3.7%, utilization 52.4%/62.9%, port registers within 33.7 ps at SS; same netlist and DEF as trial_cts_x3_ports"
-release_13479f3,13479f3 (v1.0),final,10.3,0.0,6.0,0,0,17619.7,"make signoff then signoff run --release in a clean clone of release 1.0: SIGNOFF PASS (28 passed, 6 not applicable), then --release SIGNOFF PASS (29 passed, 5 not applicable, record within 2%); netlist and DEF byte for byte those of release_6df078f, every sign-off figure and own-check line equal; CI passed on another clean clone in 18 min 39 s"
+release_13479f3,13479f3 (release 1.0),final,10.3,0.0,6.0,0,0,17619.7,"make signoff then signoff run --release in a clean clone of release 1.0: SIGNOFF PASS (28 passed, 6 not applicable), then --release SIGNOFF PASS (29 passed, 5 not applicable, record within 2%); netlist and DEF byte for byte those of release_6df078f, every sign-off figure and own-check line equal; CI passed on another clean clone in 18 min 39 s"

@@ -1,7 +1,7 @@
 Sign-off of release 1.0 from a clean clone
 ==========================================
 
-Release 1.0 is commit 13479f3, tagged v1.0. A clean clone of that commit
+Release 1.0 is commit 13479f3. A clean clone of that commit
 ran ``make signoff`` once and then ``signoff run signoff/gabbro_trc.toml
 --release``. ``make signoff`` builds the layout from synthesis (``make
 layout``), runs every sign-off group with ``--record``, which wrote

@@ -16,9 +16,19 @@ budgets, floorplan, size). Integration notes, with the hand-off views, are in
 [doc/design_review.rst](doc/design_review.rst) and the test plan in
 [doc/verification.rst](doc/verification.rst).
 
+## Releases
+
+Each release is the commit below, signed off from a clean clone of it. The
+repository carries no tags, so this table is the record.
+
+| release | commit | sign-off run | record |
+|---|---|---|---|
+| 1.0 | 13479f3 | `make signoff`, then `signoff run signoff/gabbro_trc.toml --release`, both `SIGNOFF PASS` | [runs/signoff.rst](runs/signoff.rst), [runs/signoff.csv](runs/signoff.csv) |
+| 1.1 | not released | work on standby power is under way on main | [runs/power_groups.rst](runs/power_groups.rst) |
+
 ## Status
 
-Release 1.0 is commit 13479f3, tagged v1.0, and it is **signed off**. In
+Release 1.0 is commit 13479f3, and it is **signed off**. In
 a clean clone of that commit, `make signoff` ended in `SIGNOFF PASS` for
 `gabbro_trc` (28 groups passed, 6 not applicable) with every own check
 passing on the same layout, and `signoff run signoff/gabbro_trc.toml
@@ -29,9 +39,8 @@ clean clone of 13479f3 with an empty HOME. Both runs' lines are in [runs/signoff
 [runs/signoff.csv](runs/signoff.csv), and the closure that led to them in
 [runs/closure.rst](runs/closure.rst). The RTL, constraints and flow of
 13479f3 are those of 6df078f, whose clean clone was signed off first with
-the same netlist, layout and figures; commits after the tag change only
-documents and run records. Every figure below is from the clean clone of
-13479f3 (v1.0).
+the same netlist, layout and figures. Every figure below is from the clean
+clone of 13479f3 (release 1.0).
 
 Figures that rest on the SRAM's typical-only timing view (paths through the
 SRAMs) or on its Liberty power (the sign-off power and IR figures) are
@@ -39,25 +48,25 @@ estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed, 6 not applicable; pending list empty | `make signoff`, clean clone of v1.0 (13479f3) | met |
-| size | about 50,000 cells; `WATCHPOINTS` 2 to 6, nearest 50,000; planned size corrected to 81,124 cells at `WATCHPOINTS` = 2 | 81,124 cells, 80,847 of them logic, 29,522 registers; 16,916.0 um2 with the ten SRAMs at 2,751.9 um2 of Liberty area | synthesis in `make signoff`, v1.0; `make size-budget` gives the table by unit in [doc/plan.rst](doc/plan.rst) | measured size against the corrected plan: as planned, 1.6 times the first estimate |
-| outline | die area 33,300 to 33,400 um2 (the RTL freeze's) | 144.45 x 231.12 um, 33,385.3 um2; utilization 52.4% at the floorplan, 62.9% final | sign-off `goals`, own check, v1.0 | met |
-| trace clock | 0.8 ns at SS, 24 ps uncertainty, 5% OCV, hold at FF, both modes | sign-off: setup +6.48 ps (func, SS), hold +7.20 ps (FF), 36 of 36 items; flow: setup +10.3 ps, hold +6.0 ps | sign-off `slack`, v1.0 | met |
-| electrical | slew, capacitance, fanout, port buffers | 13 of 13 items pass | sign-off `electrical`, v1.0 | met |
-| clock tree | clock slew at most 60 ps at TT; port registers within 40 ps of the mean | slew 39.2 ps (sign-off), 45.3 ps (own check, worst edge); port registers within 33.7 ps at SS, 26.3 at TT, 22.5 at FF | sign-off `clocks` 16 of 16, own port skew check, v1.0 | met |
-| throughput | 40 Gb/s | 40.00 Gb/s, a word every cycle | bench `test=sustained`, sign-off, v1.0 | met |
-| stall latency | within 6 cycles | 2 cycles after the crossing bundle | bench `test=stall`, sign-off, v1.0 | met |
-| bench, coverage, mutants | every run passes; 90% of lines and branches; mutant bars | 16 of 16 bench items; 99.5% of lines, 99.0% of branches; 93.3% of mutants and 95.0% of control mutants caught | sign-off, v1.0 | met |
-| gate simulation | every run from random and all-ones starts, on the synthesized and the final netlist | 24 of 24 items | sign-off `gatesim`, v1.0 | met |
-| equivalence, RTL, structure, crossings, LVS, DRC, routing, placement, grid, macros, parasitics, corners, constraints, exceptions | sign-off | pass (LVS traces metal to the cells' pins; the SRAMs are black boxes); router and DRC violations 0 | sign-off, v1.0 | met |
-| global routing | no overflow before detailed routing | 0 overflowed gcell edges | `make layout` in `make signoff`, v1.0 | met |
-| static IR drop | 3% at 1.25 times each workload, SRAMs at 2.5 mW active and 0.1 mW idle; sign-off at 2.4% | own check: VDD 1.26%, VSS 1.59% at 1.25 times full load; sign-off: 0.74% (5.16 mV) with the SRAMs at their Liberty power | own check, `make power-ir` and sign-off `ir`, v1.0 | met |
-| idle power | at most 15% of full load | 13.8% (4.365 of 31.595 mW) | own check and `make power-ir`, v1.0 | met |
-| partial-load power | at most 35% of full load | 22.0% (6.954 mW) | own check and `make power-ir`, v1.0 | met |
-| SLVT share | at most 25% | 3.7% of 102,477 cells | own check, v1.0 | met |
-| scan shift, reset check | own checks | 16 of 16 chains shift; no unknown control output after reset | own checks, v1.0 | met |
-| hand-off views | GDS, netlists, LEF abstract, Liberty at SS, TT and FF in both modes, SPEF, SDC | all built and read back ([runs/handoff.rst](runs/handoff.rst)) | `make handoff`, `make handoff-check`, clean clone of v1.0 (13479f3) | met |
-| release | `--release` run and tag v1.0 | `SIGNOFF PASS`, 29 passed, 5 not applicable; tag v1.0 on 13479f3 | `signoff run --release` after `make signoff`, clean clone of 13479f3 | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed, 6 not applicable; pending list empty | `make signoff`, clean clone of 1.0 (13479f3) | met |
+| size | about 50,000 cells; `WATCHPOINTS` 2 to 6, nearest 50,000; planned size corrected to 81,124 cells at `WATCHPOINTS` = 2 | 81,124 cells, 80,847 of them logic, 29,522 registers; 16,916.0 um2 with the ten SRAMs at 2,751.9 um2 of Liberty area | synthesis in `make signoff`, 1.0; `make size-budget` gives the table by unit in [doc/plan.rst](doc/plan.rst) | measured size against the corrected plan: as planned, 1.6 times the first estimate |
+| outline | die area 33,300 to 33,400 um2 (the RTL freeze's) | 144.45 x 231.12 um, 33,385.3 um2; utilization 52.4% at the floorplan, 62.9% final | sign-off `goals`, own check, 1.0 | met |
+| trace clock | 0.8 ns at SS, 24 ps uncertainty, 5% OCV, hold at FF, both modes | sign-off: setup +6.48 ps (func, SS), hold +7.20 ps (FF), 36 of 36 items; flow: setup +10.3 ps, hold +6.0 ps | sign-off `slack`, 1.0 | met |
+| electrical | slew, capacitance, fanout, port buffers | 13 of 13 items pass | sign-off `electrical`, 1.0 | met |
+| clock tree | clock slew at most 60 ps at TT; port registers within 40 ps of the mean | slew 39.2 ps (sign-off), 45.3 ps (own check, worst edge); port registers within 33.7 ps at SS, 26.3 at TT, 22.5 at FF | sign-off `clocks` 16 of 16, own port skew check, 1.0 | met |
+| throughput | 40 Gb/s | 40.00 Gb/s, a word every cycle | bench `test=sustained`, sign-off, 1.0 | met |
+| stall latency | within 6 cycles | 2 cycles after the crossing bundle | bench `test=stall`, sign-off, 1.0 | met |
+| bench, coverage, mutants | every run passes; 90% of lines and branches; mutant bars | 16 of 16 bench items; 99.5% of lines, 99.0% of branches; 93.3% of mutants and 95.0% of control mutants caught | sign-off, 1.0 | met |
+| gate simulation | every run from random and all-ones starts, on the synthesized and the final netlist | 24 of 24 items | sign-off `gatesim`, 1.0 | met |
+| equivalence, RTL, structure, crossings, LVS, DRC, routing, placement, grid, macros, parasitics, corners, constraints, exceptions | sign-off | pass (LVS traces metal to the cells' pins; the SRAMs are black boxes); router and DRC violations 0 | sign-off, 1.0 | met |
+| global routing | no overflow before detailed routing | 0 overflowed gcell edges | `make layout` in `make signoff`, 1.0 | met |
+| static IR drop | 3% at 1.25 times each workload, SRAMs at 2.5 mW active and 0.1 mW idle; sign-off at 2.4% | own check: VDD 1.26%, VSS 1.59% at 1.25 times full load; sign-off: 0.74% (5.16 mV) with the SRAMs at their Liberty power | own check, `make power-ir` and sign-off `ir`, 1.0 | met |
+| idle power | at most 15% of full load | 13.8% (4.365 of 31.595 mW) | own check and `make power-ir`, 1.0 | met |
+| partial-load power | at most 35% of full load | 22.0% (6.954 mW) | own check and `make power-ir`, 1.0 | met |
+| SLVT share | at most 25% | 3.7% of 102,477 cells | own check, 1.0 | met |
+| scan shift, reset check | own checks | 16 of 16 chains shift; no unknown control output after reset | own checks, 1.0 | met |
+| hand-off views | GDS, netlists, LEF abstract, Liberty at SS, TT and FF in both modes, SPEF, SDC | all built and read back ([runs/handoff.rst](runs/handoff.rst)) | `make handoff`, `make handoff-check`, clean clone of 1.0 (13479f3) | met |
+| release | `--release` run | `SIGNOFF PASS`, 29 passed, 5 not applicable | `signoff run --release` after `make signoff`, clean clone of 13479f3 | met |
 
 Power and IR drop of the three workloads, with the voltage maps, are in
 [runs/power_ir.rst](runs/power_ir.rst). Known weaknesses of the design are
