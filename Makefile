@@ -205,6 +205,27 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 	$(prove_equivalence)
 	cp $< $@
 
+# Equivalence of a netlist with the RTL of an earlier release, every clock
+# gate read as a register enable. The unit gates of release 1.1 pass this
+# against 1.0 only if none of them ever closes on a register that would load.
+EQ_RELEASE ?= 13479f3
+EQ_RELEASE_SOURCE := $(BUILD)/eq_release/source
+RELEASE_RTL = $(EQ_RELEASE_SOURCE)/rtl/trc_pkg.sv \
+  $(filter-out %/trc_pkg.sv,$(sort $(shell ls $(EQ_RELEASE_SOURCE)/rtl/*.sv)))
+
+.PHONY: equivalence-release release-source
+release-source:
+	rm -rf $(EQ_RELEASE_SOURCE)
+	mkdir -p $(EQ_RELEASE_SOURCE)
+	git archive $(EQ_RELEASE) rtl | tar -x -C $(EQ_RELEASE_SOURCE)
+
+equivalence-release: EQ_DIR := $(BUILD)/eq_release/check
+equivalence-release: RTL = $(RELEASE_RTL)
+equivalence-release: EQ_NETLIST := $(BUILD)/final/$(TOP).v
+equivalence-release: release-source
+	rm -rf $(EQ_DIR)
+	$(prove_equivalence) 2>&1 | tee $(BUILD)/eq_release/check.log
+
 # sign-off
 .PHONY: early signoff-sdc signoff-ci signoff
 early: $(PLACED_DEF) $(BUILD)/pdn/$(TOP).odb
