@@ -238,3 +238,299 @@ its commit.
      - M6 carries no pins and is taken at its full capacity.
      - ``closure_n1`` and ``release_6df078f``: no overflow after global
        routing
+
+Review of the unit clock gates
+------------------------------
+
+These cases test the unit gates that the plan, Clock gating, adds for
+release 1.1. They were worked by reading the plan, the interface document,
+the release 1.0 RTL of the units concerned, the testbench, the clock tree
+script and the make targets, cycle by cycle where it matters. Nothing was
+simulated, synthesized or laid out. A bundle is at the core pins in cycle
+t, and "idle" means the plan's idle condition as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A bundle with a branch reaches core 0 while its program trace queue
+       and encoder are closed. It is in C1 in t + 1 and in C2 in t + 2, where
+       ``pt_push`` is formed from the C2 flops, so the queue is not idle in
+       t + 2 and stores the entry at the edge that ends it. In t + 3
+       ``pt_head_valid`` is high, so the encoder is not idle and acts at the
+       same edge as in 1.0. The plan holds, because both the push and the
+       head entry are in the idle conditions.
+     - none
+     - none needed
+     - every run with core traffic (``sustained``, ``single_core``,
+       ``pt_loop``), and the equivalence run of row 12
+   * - 2
+     - A write of ``THRESHOLD[0]`` reaches a closed program trace encoder.
+       ``room_ahead_q`` in ``trc_msg_control`` reloads from threshold and
+       level in every cycle. A write that moves the room across 8 words
+       makes it differ from what it would load, and the encoder opens for
+       one edge, as the plan requires. A clearing of an ``ENABLE`` bit makes
+       trace control push the stop entry in the next cycle, which opens the
+       queue. ``STALL_MODE`` and ``START_MODE`` reach
+       no register of a closed queue or encoder, since trace control reads
+       them on the free tree and an encoder reads ``STALL_MODE`` only while
+       it holds a candidate. The plan holds for these writes. ``ARB_LIMIT``
+       is taken up in row 6.
+     - none
+     - none needed (row 10 moves ``room_ahead_q`` for timing)
+     - ``stall`` (thresholds written between phases), ``watchpoints``
+       (``ENABLE`` bits cleared and set while tracing), ``trace_reset`` and
+       ``reg_reset``. No run writes ``STALL_MODE`` or ``START_MODE`` while a
+       source traces, so for those only the equivalence run covers.
+   * - 3
+     - Core 0's program trace queue is full and refuses a push, which sets
+       ``lost_pending``. The core then stops, the encoder works down the
+       eight entries, and the last one holds only direct branches, which fold
+       and pop with no message. In the next cycle the encoder has no
+       candidate, sends nothing, owes no overrun message, has no field or
+       reservation in flight and no head entry, so it is idle by the plan
+       and closes. ``take_lost_pending`` is high all the same. ``lost_ack``
+       is combinational and still reaches the queue, which clears
+       ``lost_pending``, while ``overrun_pending_q``, ``need_sync_q``,
+       ``overrun_q`` and the history in the closed encoder miss the edge. No
+       overrun message is written, the ``OVERRUN`` bit stays clear, and the
+       decoder reads across the lost bundles as if nothing were missing.
+     - serious
+     - The encoder is not idle while ``lost_pending`` is high. The plan
+       should list, for each unit, every input that enters the next state of
+       one of its registers, because a term that is left out fails only in
+       a corner like this one.
+     - The equivalence run of row 12 would fail on it. No bench run is built
+       to reach it, since it needs the core to stop right after a loss and
+       the last entry to fold.
+   * - 4
+     - The counter's bits [45:18] change while every encoder is closed. No
+       register of a closed encoder follows ``time_now``. ``time_high_q``
+       loads only with a written time or error message, and ``need_time`` is
+       formed from the event time of the loaded candidate. The error field,
+       the only field that reads ``time_now``, is loaded only while an
+       overrun message is owed, and the encoder is then open. Each source
+       still writes its time message ahead of its first message with new
+       upper bits, as in 1.0.
+     - none
+     - none needed
+     - ``event_time``, which crosses event time 2^18 with sparse traffic and
+       ``tx_ready`` low, and the equivalence run
+   * - 5
+     - The plan gives idle conditions for the queues, encoders and packers
+       but none for the ten FIFOs, which with the arbiter make 11 of the 41
+       gates. Taken by analogy with the packer (no write, no reservation, no
+       pop), the FIFO fails here. The arbiter pops a word in cycle t while
+       the packer side is idle, and ``sram_read`` is high in t because the
+       next word is in the SRAM. The word arrives in t + 1 with
+       ``read_pending``, but ``pop`` is low because the arbiter's word buffer
+       is full, and ``wr_valid`` and ``reserve`` are low too. The gate
+       closes, ``next_data`` and ``next_valid`` miss the word, and
+       ``read_pending`` stays high. The word is taken only at the next open
+       edge, from read data that the macro happens to hold, and the
+       equivalence run, which sees the SRAM only at its pins, cannot prove
+       that equal to 1.0.
+     - serious
+     - The plan gives the FIFO's condition. The FIFO is idle only with
+       ``wr_valid``, ``reserve``, ``pop``, ``read_pending`` and ``sram_read``
+       all low. ``msg_avail`` then already holds its next value, and the
+       SRAM's own gate stays shut.
+     - the runs that hold ``tx_ready`` low at random while messages of three
+       FIFO words wait (``overrun``, ``snoop``, the last phase of ``stall``),
+       and the equivalence run
+   * - 6
+     - The arbiter has no idle condition either, and the plan puts "the
+       ``tx_ready`` flop" on the free tree, but 1.0 has none. ``tx_ready``
+       goes straight to the enables of ``tx_valid``, ``tx_data``,
+       ``skid_valid`` and ``skid_data``, and the last two would sit behind
+       the arbiter's gate. With ``tx_valid`` and ``skid_valid`` high,
+       ``tx_ready`` low and the word buffer full, no other arbiter register
+       changes. When ``tx_ready`` rises, ``tx_data`` loads ``skid_data`` on
+       the free tree, but a closed gate
+       keeps ``skid_valid`` high, so the same word is loaded again and sent
+       twice. Putting ``tx_ready`` into the enable instead brings a pin that
+       arrives 320 ps into the cycle to a gate near the root (row 10), and
+       ``skid_valid`` and ``skid_data`` are port registers that would arrive
+       a gate's delay late. ``starved`` has the same kind of fault. It
+       reloads from ``passes`` and ``arb_limit`` in every cycle, so a write
+       of ``ARB_LIMIT`` while a passed-over source waits with the port held
+       leaves it stale, and a grant in the cycle in which the arbiter opens
+       again reads the stale value.
+     - serious
+     - Drop the ``tx_ready`` flop from the plan, because a registered
+       ``tx_ready`` would break the same-cycle transfer of the interface
+       document, Trace PHY port. Keep ``skid_valid``, ``skid_data`` and the
+       ten ``starved`` flops on the free tree with ``tx_data`` and
+       ``tx_valid``. The arbiter is then idle with ``msg_avail`` and ``seen``
+       all low, ``pop`` and ``popped`` low, ``remaining``, ``word_count`` and
+       ``resync_count`` at zero, and no push into the skid buffer.
+     - The doubled word is reached in every run that holds ``tx_ready`` low
+       long enough to fill the skid buffer (``overrun``, ``stall``,
+       ``snoop``, ``event_time``), where the bench's decoder sees it. The
+       port registers are held by sign-off's port-register skew and the port skew
+       check of a layout run. No run writes ``ARB_LIMIT`` with the port held,
+       so only the equivalence run covers ``starved``.
+   * - 7
+     - ``trace_rst_n`` falls at the pin while every unit gate is closed.
+       After the synchronizer's two edges ``rst_n`` is low, so every unit
+       gate's enable is high before the third edge, at which the synchronous
+       resets take effect, as in 1.0, where the leaf gates also open on
+       ``!rst_n``. In the cycle after ``rst_n`` rises every unit is in its
+       reset state. The queues, packers and FIFOs are idle and stay closed.
+       Each program trace encoder opens because ``room_ahead_q`` rises from
+       0 (threshold 96, level 0), and the arbiter opens because
+       ``resync_count`` is 5. Both match 1.0. At power-up ``rst_n`` is
+       unknown until the pin has passed the synchronizer, and so is every
+       unit enable, but once it is low the OR with ``!rst_n`` gives every
+       enable a known 1.
+     - none
+     - none needed. The plan's list of flops on every edge should also name
+       the two reset synchronizer flops.
+     - ``trace_reset``, ``trace_reset_pair``, ``snoop`` and the reset before
+       every run, in gate-level simulation too, and the four-state check
+       after reset
+   * - 8
+     - In shift, ``scan_en`` opens every gate, unit gates included, so every
+       flop sees every shift edge. In capture the unit gates act as in
+       function, with ``rst_n`` taken from the pin through the bypass, so
+       the tester opens them all by holding ``trace_rst_n`` low. Function
+       holds. A stuck-at-1 fault on a unit gate's enable, or on any term of
+       an idle condition that only holds the gate open, cannot be seen in a
+       capture, because an open gate changes nothing that a unit does. The
+       same holds for mutants that keep a unit gate open, so the mutant
+       check will count survivors that no bench run can kill, as it does
+       for the SRAM gates of 1.0.
+     - minor
+     - The plan says that these faults and mutants are untestable at the
+       pins by design, and that the idle power check is their only cover.
+     - Shift is covered by the scan shift simulation among the own checks.
+       Nothing covers the capture faults of the idle logic. A gate that
+       stays open shows only in the idle power check of a layout run.
+   * - 9
+     - The stall is formed in t + 1 from ``pt_count``, ``pt_level`` and
+       ``pt_holding`` with the C2 push and the C1 bundle, the stall flop
+       loads at the edge that ends t + 1, and ``coreN_stall`` is high in
+       t + 2. The count changes only at an edge that takes a push or a pop,
+       the level only with ``reserve`` or ``pop``, and ``holding`` only with
+       a load, a write or a drop, and each of these opens its unit. A closed
+       gate holds only registers that would keep their value, so all three
+       inputs are those of 1.0 in every cycle and the latency is unchanged. The
+       level path runs from the FIFOs in the SRAM column to the stall flops
+       at the west edge and now starts behind a unit gate.
+     - none
+     - none needed
+     - ``stall`` and the equivalence run. The level path is held by sign-off
+       setup at SS and the port-register skew of the stall flops.
+   * - 10
+     - The plan says that each idle condition is known early in the cycle.
+       A unit gate near the root of its subtree is clocked earlier than the
+       unit's flops by its own delay and the subtree below it, and its enable
+       must meet the latch setup against that early edge. Several terms are
+       late. ``pop`` comes from the encoder's decision logic, which 1.0
+       keeps off the queue's ring gates for that reason. ``tx_ready`` arrives
+       320 ps into the cycle at the east edge. The test of ``room_ahead_q``
+       takes ``level`` from the SRAM column, a subtraction from the
+       threshold and a compare. ``rst_n`` reaches nearly every register
+       through its buffer tree. Release 1.0 closed with 6.48 ps of setup
+       slack at SS.
+     - serious
+     - Form every unit enable from flops. A queue uses ``head_valid`` in
+       place of ``pop``, since an encoder pops only a valid head, and
+       ``lost_pending`` in place of ``lost_ack``. ``room_ahead_q`` stays on
+       the free tree, as ``starved``, ``skid_valid`` and ``skid_data`` do in
+       row 6, so that no enable needs ``tx_ready`` or a compare. The timing
+       budgets get a line for the unit gate enables, with the delay below the
+       gate taken off the cycle.
+     - Sign-off setup at SS, through the gating check at each clock gate,
+       on the first layout with unit gates. The timing after global
+       placement in CI uses ideal clocks and cannot see the lead.
+   * - 11
+     - Each unit gate is the ``trc_clock_gate`` wrapper, an ``ICGx1``, which
+       would drive a whole unit subtree (up to 1,868 flops in a queue). Its
+       delay is larger than that of the trunk level it replaces. In 1.0 the
+       tree builder matched such a difference by delaying the ungated flops
+       with chains of its smallest buffers, which put port registers more
+       than 50 ps after the mean. Those chains would sit on the free tree,
+       which runs in every cycle, and the mean now follows the gated flops,
+       which are nearly all of them. Paths between a unit and the free tree
+       (trace control into its queues, count, level and holding into the
+       stall flop, the arbiter's word buffer into ``tx_data``) share only
+       the root, so the 5% derate falls on almost all of both clock paths
+       and hold repair at FF grows. The clock tree script also finds its
+       leaves by tracing back to the clock port through buffers alone. A
+       leaf behind a unit gate has no root and drops out of the search for
+       the parent net of each SRAM gate.
+     - minor
+     - Size the unit gates up, as the SRAM gates are, place each near the
+       centre of its unit's flops, and treat them in the clock tree script
+       like the capture and SRAM gates. The plan gives the expected insertion
+       delay below a unit gate. A layout is accepted on the port skew at SS,
+       TT and FF, the count of delay buffers on the free tree, and the hold
+       buffers against 1.0.
+     - a layout run (port skew check at three corners, idle power check),
+       sign-off hold at FF, port-register skew and clock checks
+   * - 12
+     - The plan rests every idle condition on an equivalence of the 1.1
+       netlist with the 1.0 RTL. The equivalence that sign-off and CI run
+       compares a netlist with the RTL of its own release, and if the unit
+       gates are written in the 1.1 RTL that comparison passes whatever the
+       idle conditions say. The make target ``equivalence-release`` compares the
+       final netlist with the 1.0 RTL, but neither CI nor the sign-off target
+       runs it, and it needs a routed layout, so a wrong idle condition would
+       first show after routing. The comparison also stops making sense at
+       the first functional change after 1.0. Only a proof counts, and in
+       the log excerpts of the equivalence run a netlist with one gate
+       changed ended without a verdict rather than with a counterexample.
+     - serious
+     - CI proves the synthesized netlist against the 1.0 RTL, and the
+       sign-off target proves the final one, each passing only on a proof.
+       For later releases the plan should prove the RTL with its unit gates
+       against the same RTL with every unit enable tied high by a parameter
+       of the top, which survives functional changes.
+     - nothing today, short of running ``equivalence-release`` by hand
+   * - 13
+     - Even as a proof, the equivalence run leaves parts of the argument
+       open. It holds ``scan_en`` and ``scan_mode`` at 0, so shift, capture
+       and the reset bypass lie outside it. It reads every clock gate as a
+       register enable and does not look for glitches on clocks and resets,
+       so the latch in each gate, its setup and hold, and a glitch-free
+       clock rest on timing. It lets the 1.0 RTL start in whatever state
+       serves and takes an unknown in it as any value, so an unknown enable
+       after power-up and the latch's start state are not shown. It cannot show that a gate ever
+       closes, since an enable tied high passes. It also says nothing about
+       the idle power.
+     - minor
+     - The plan states these limits beside the claim, each with the check
+       that covers it.
+     - scan by the scan shift simulation (shift only), latch timing by the
+       gating checks of sign-off timing, power-up by gate-level simulation
+       and the four-state check, closing by the idle power check of a layout
+       run
+   * - 14
+     - With every source enabled and no events, the registers of the five
+       unit kinds that 1.0 loads in every cycle (``room_ahead_q``,
+       ``starved``, ``seen``, ``popped``, ``msg_avail``, ``wr_valid``,
+       ``field_valid_q``) reload their own values once the resynchronization
+       words have gone out, so every unit closes. The register that does
+       change in every cycle, the time counter's low segment, is outside the
+       units and stays on the free tree as planned.
+     - none
+     - none needed
+     - ``idle`` for the activity of the idle power check, and the
+       equivalence run
+   * - 15
+     - An encoder that owes an overrun message while ``tx_ready`` is held
+       low waits with no register changing, yet "no overrun owed" keeps its
+       gate open for as long as the PHY holds off. A stall-mode encoder whose
+       candidate waits for room stays open in the same way, and so does its
+       queue with the fix of row 10, since the head entry stays valid.
+     - minor
+     - none needed for the idle and partial-load targets, which these cases
+       do not reach. The plan lists them as known costs.
+     - nothing, because no power run holds ``tx_ready`` low
