@@ -53,31 +53,60 @@ Unit gates
   their own, 41 in all. The unit's own gates, written in the RTL or made by
   synthesis from register enables, hang behind it. The gate is open while
   ``rst_n`` is low and otherwise while the unit is not idle. Idle is a
-  condition on the unit's registers and inputs under which none of its
-  registers changes at the next edge: for a queue, no push, no pop and no
-  ``lost_ack`` meeting a pending loss; for a packer, nothing held, no flush,
-  no word out and no ``field_valid``; for an encoder, no candidate, nothing
-  sending, no overrun owed, no field or reservation in flight, no queue
-  entry at the head and its registers that follow the level or the threshold
-  already equal to what they would load. The condition reads registers and
-  the unit's inputs, most of them registered in the unit before, so it is
-  known early in the cycle.
+  condition on flops of the unit and of the units that feed it, under which
+  none of the unit's registers changes at the next edge:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - unit
+       - open while
+     * - queue
+       - ``push``, ``head_valid`` or ``lost_pending`` (the encoder pops and
+         acknowledges a loss only while one of the last two is high)
+     * - encoder
+       - the queue's ``head_valid`` or ``lost_pending``, ``alen_fresh_q``, or
+         in its message control a candidate, a message being sent, an
+         overrun message owed, ``reserve``, ``overrun`` or ``field_valid``
+     * - packer
+       - ``field_valid``, a held field, a flush or ``wr_valid``
+     * - FIFO
+       - ``wr_valid``, ``reserve``, ``pop``, an SRAM read in flight, a word in
+         the SRAM, or ``msg_avail`` not yet showing the prefetch
+     * - arbiter
+       - any ``msg_avail``, a head in its registered view, ``pop``,
+         ``pop_last`` or ``popped``, words left of the current message, words
+         in the two-word buffer, or resynchronization words left
+
+  Every term is a flop or a shallow function of flops, so the enable is
+  known early in the cycle although the unit gate is clocked ahead of the
+  unit's flops. A register that the RTL loads in every cycle from inputs
+  that can change while the unit is idle runs on the free tree instead:
+  ``room_ahead_q`` and ``reserve_words_q`` of each message control, which
+  follow the level and the threshold, and the arbiter's ``starved`` flags,
+  which follow ``ARB_LIMIT``.
 Flops on every edge
   The capture slots' gates, the SRAM clock gates, the configuration and snoop
   table gates, the time counter's low bits, the capture valid bits and stall
   flops, the trace control, the snoop capture, the register port's trace
-  side and the arbiter's port registers (``tx_data``, ``tx_valid`` and the
-  ``tx_ready`` flop) stay on the free tree. Port registers behind a unit
-  gate would arrive a gate's delay late, against a skew budget of 40 ps.
+  side, the two reset synchronizer flops, the flops named above and the
+  arbiter's output stage (``tx_data``, ``tx_valid`` and the skid buffer)
+  stay on the free tree. The output stage drives the port, so behind a unit
+  gate its clock would arrive a gate's delay late against the port skew
+  budget of 40 ps.
 Function
   A unit gate changes nothing that the unit does, because it closes only
-  when no register would change. Each idle condition is therefore proved,
-  not simulated: equivalence of the netlist with the RTL of release 1.0,
-  with every clock gate read as a register enable, holds only if no unit
-  gate ever closes on a register that would load a new value. A bundle, a
-  register write, a trace reset or a drop that reaches a closed unit makes
-  it not idle in the same cycle, and the unit takes its next edge. Stall
-  latency and every message are those of 1.0.
+  when no register would change. A bundle, a register write, a trace reset
+  or a drop that reaches a closed unit makes it not idle in the same cycle,
+  so the unit takes its next edge. Stall latency and every message are those
+  of 1.0. The idle conditions are proved by the equivalence of the netlist
+  with the RTL of release 1.0, register by register, with every clock gate
+  read as a register enable (``make equivalence-release``). That proof holds
+  ``scan_en`` and ``scan_mode`` low, reads the gate's latch as an enable and
+  looks for no glitch on a gate enable. The latch and glitches are covered by
+  the gate-level simulations and timing of sign-off, scan by the scan shift
+  check. Nothing shows that a unit gate ever closes except the power check,
+  so an enable stuck at 1 is found by power alone.
 Reset and scan
   A trace reset opens every unit gate while it lasts, so the synchronous
   resets take effect with the gates closed before. ``scan_en`` goes to the
@@ -89,9 +118,15 @@ Clock tree
   subtree: the unit's subtree is built below its gate, then the trunk to the
   unit gates and the flops on every edge. A gate placed at a leaf instead
   made the tree builder delay the rest of the tree to match (about 170
-  buffers more, tried in 1.0 with a gate in front of each event queue).
-  Paths between units and from unit registers to port registers are timed
-  with the propagated tree, and the port registers keep their 40 ps budget.
+  buffers more, tried in 1.0 with a gate in front of each event queue). The
+  unit gates are sized up for their subtrees. Paths between units and from
+  unit registers to port registers are timed with the propagated tree, and
+  the port registers keep their 40 ps budget.
+Costs
+  An encoder that owes an overrun message while the port is held, or waits
+  for room in stall mode, keeps its gate open with nothing changing. So
+  does a FIFO with words in its SRAM while ``tx_ready`` is low. Neither case
+  is part of the idle or single-core workloads.
 
 The gates below the unit gates are those of 1.0:
 
