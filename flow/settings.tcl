@@ -129,6 +129,19 @@ setting CTS_MAX_SLEW 70
 setting SETUP_MARGIN 5
 setting HOLD_MARGIN 4
 
+# Hold trim on the routed layout, in ps
+# Repair leaves the capture paths behind the core input ports 10 to 30 ps
+# over the hold margin at FF, and each ps of hold there costs two to four of
+# setup at SS. The ECO stage sizes their hold buffers down, moves them to LVT
+# or takes them out while each endpoint keeps HOLD_TRIM_MARGIN at FF. That is
+# HOLD_MARGIN plus the 3.4 ps seen above, rounded up. On these paths our
+# extraction reads hold 2 to 5 ps below sign-off's.
+setting HOLD_TRIM_PORTS {core*_bundle*}
+setting HOLD_TRIM_MARGIN 8
+setting HOLD_TRIM_CELLS [concat {*}[lmap vt {R L} {
+  lmap size {1 2 3 4} {string cat HB${size}xp67_ASAP7_75t_$vt}
+}]]
+
 # routing
 setting MIN_CLOCK_ROUTING_LAYER M4
 # M6 carries no cell pins, and over the SRAM column it is the only layer
