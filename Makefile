@@ -407,6 +407,19 @@ power-groups-cases:
 	! python3 scripts/power_groups.py --groups tests/cases/power_groups_small.tsv \
 	  --cells idle=tests/cases/power_groups_stray.json
 
+# Pins and outline of the hand-off abstract against an earlier release's
+# (LEF_BEFORE, the abstract of that release's hand-off), so that the chip's
+# integration need not change.
+.PHONY: lef-pins lef-pins-cases
+lef-pins:
+	test -n "$(LEF_BEFORE)"
+	python3 scripts/lef_pins.py --before $(LEF_BEFORE) --after $(HANDOFF_DIR)/$(TOP).lef --top $(TOP) \
+	  | tee $(HANDOFF_DIR)/lef_pins.txt
+
+lef-pins-cases:
+	python3 scripts/lef_pins.py --before tests/cases/lef_pins_small.lef --after tests/cases/lef_pins_small.lef
+	! python3 scripts/lef_pins.py --before tests/cases/lef_pins_small.lef --after tests/cases/lef_pins_moved.lef
+
 # sizes and checksums of the hand-off views, for the run record
 .PHONY: handoff-list
 handoff-list:
