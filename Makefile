@@ -250,7 +250,7 @@ signoff: layout
 .PHONY: ci ci-flow
 ci-flow: place_detail check-floorplan early equivalence
 
-ci: ci-flow signoff-ci
+ci: ci-flow signoff-ci power-groups-cases lef-pins-cases
 
 # simulation of the testbench
 TB_FILES := $(RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) $(wildcard model/*.sv) \
