@@ -1,4 +1,4 @@
-# Writes the eqcheck job for a netlist against the RTL and runs it; exits with eqcheck's code
+# Writes the eqcheck job for a netlist against the RTL, or against an earlier netlist, and runs it; exits with eqcheck's code
 
 set top $env(EQ_TOP)
 set held $env(EQ_HELD)
@@ -12,33 +12,41 @@ set inputs $folder/in
 file delete -force $inputs $folder/report.json $folder/eqcheck.log
 file mkdir $inputs
 
-# reference from the RTL, without the scan outputs
-set words [list --top $top --threads $env(EQ_THREADS) -o $inputs/ref.v --findings $inputs/ref.found]
-foreach lib $env(EQ_LIBS) {
-  lappend words --lib $lib
-}
-foreach port $scan_outputs {
-  lappend words --remove-port $port
-}
-foreach parameter $env(EQ_PARAMETERS) {
-  lappend words -G$parameter
-}
-exec gatesyn ref {*}$words {*}$env(EQ_RTL) >@ stdout 2>@ stderr
-
-# Where the RTL leaves values open, any value of the netlist passes there.
-set open {}
-set findings [open $inputs/ref.found]
-foreach line [split [read $findings] \n] {
-  if {[lindex $line 0] in {x undriven full_case parallel_case}} {
-    lappend open $line
+# The golden is either the RTL, read without the scan outputs, or with
+# EQ_GOLDEN_NETLIST a netlist of an earlier release, compared register by
+# register.
+set golden_netlist [expr {[info exists env(EQ_GOLDEN_NETLIST)] ? $env(EQ_GOLDEN_NETLIST) : ""}]
+if {$golden_netlist eq ""} {
+  # reference from the RTL, without the scan outputs
+  set words [list --top $top --threads $env(EQ_THREADS) -o $inputs/ref.v --findings $inputs/ref.found]
+  foreach lib $env(EQ_LIBS) {
+    lappend words --lib $lib
   }
-}
-close $findings
-if {[llength $open]} {
-  puts "RTL findings that leave values open:\n[join $open \n]"
-  set golden_x dont_care
+  foreach port $scan_outputs {
+    lappend words --remove-port $port
+  }
+  foreach parameter $env(EQ_PARAMETERS) {
+    lappend words -G$parameter
+  }
+  exec gatesyn ref {*}$words {*}$env(EQ_RTL) >@ stdout 2>@ stderr
+
+  # Where the RTL leaves values open, any value of the netlist passes there.
+  set open {}
+  set findings [open $inputs/ref.found]
+  foreach line [split [read $findings] \n] {
+    if {[lindex $line 0] in {x undriven full_case parallel_case}} {
+      lappend open $line
+    }
+  }
+  close $findings
+  if {[llength $open]} {
+    puts "RTL findings that leave values open:\n[join $open \n]"
+    set golden_x dont_care
+  } else {
+    set golden_x free
+  }
 } else {
-  set golden_x free
+  file copy $golden_netlist $inputs/golden.v
 }
 
 # netlist copy with the scan outputs turned into plain wires
@@ -64,27 +72,29 @@ set file [open $inputs/netlist.v w]
 puts -nonewline $file $header$body
 close $file
 
-# hints from synthesis
-file copy $env(EQ_HINTS) $inputs/hints
-
-# job
 set quoted [lmap lib $env(EQ_LIBS) { string cat ' $lib ' }]
 set constants [join [lmap {port value} $held { string cat "$port: $value" }] ", "]
 set job [open $folder/job.yaml w]
-puts $job "input_paths:
+if {$golden_netlist eq ""} {
+  file copy $env(EQ_HINTS) $inputs/hints
+  puts $job "input_paths:
   - \['in/ref.v', 'in/ref.v.boxes'\]
   - \['in/netlist.v', 'in/ref.v.boxes'\]
-verilog_design1_top: '$top'
-verilog_design2_top: '$top'
-liberty_files: \[[join $quoted {, }]\]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
+hints: \['in/hints'\]"
+} else {
+  puts $job "input_paths: \['in/golden.v', 'in/netlist.v'\]
+registers: paired"
+}
+puts $job "verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: \[[join $quoted {, }]\]
 clock: \[[join $env(EQ_CLOCKS) {, }]\]
 control_rule: off
 constants: {$constants}
 clock_gates: as_enables
-hints: \['in/hints'\]
 threads: $env(EQ_THREADS)
 budget_wall_s: $env(EQ_WALL_S)
 report_json: report.json
