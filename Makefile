@@ -205,26 +205,36 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 	$(prove_equivalence)
 	cp $< $@
 
-# Equivalence of a netlist with the RTL of an earlier release, every clock
-# gate read as a register enable. The unit gates of release 1.1 pass this
-# against 1.0 only if none of them ever closes on a register that would load.
+# Equivalence of the synthesized netlist with release 1.0's, register by
+# register, every clock gate read as a register enable. The release's RTL is
+# synthesized here by the same script, and its own sign-off proved that
+# netlist equal to its RTL. The unit gates of release 1.1 pass only if none
+# of them ever closes on a register that would load.
 EQ_RELEASE ?= 13479f3
-EQ_RELEASE_SOURCE := $(BUILD)/eq_release/source
+EQ_RELEASE_DIR := $(BUILD)/eq_release
+EQ_RELEASE_SOURCE := $(EQ_RELEASE_DIR)/source
 RELEASE_RTL = $(EQ_RELEASE_SOURCE)/rtl/trc_pkg.sv \
   $(filter-out %/trc_pkg.sv,$(sort $(shell ls $(EQ_RELEASE_SOURCE)/rtl/*.sv)))
 
-.PHONY: equivalence-release release-source
+.PHONY: equivalence-release release-source release-netlist
 release-source:
 	rm -rf $(EQ_RELEASE_SOURCE)
 	mkdir -p $(EQ_RELEASE_SOURCE)
 	git archive $(EQ_RELEASE) rtl | tar -x -C $(EQ_RELEASE_SOURCE)
 
-equivalence-release: EQ_DIR := $(BUILD)/eq_release/check
-equivalence-release: RTL = $(RELEASE_RTL)
-equivalence-release: EQ_NETLIST := $(BUILD)/final/$(TOP).v
-equivalence-release: release-source
+release-netlist: SYN_DIR := $(EQ_RELEASE_DIR)/syn
+release-netlist: RTL = $(RELEASE_RTL)
+release-netlist: release-source
+	mkdir -p $(SYN_DIR)
+	$(synthesize)
+
+equivalence-release: EQ_DIR := $(EQ_RELEASE_DIR)/check
+equivalence-release: EQ_NETLIST := $(SYN_NETLIST)
+equivalence-release: SCAN_OUTPUTS :=
+equivalence-release: export EQ_GOLDEN_NETLIST := $(EQ_RELEASE_DIR)/syn/$(TOP).v
+equivalence-release: release-netlist $(SYN_NETLIST)
 	rm -rf $(EQ_DIR)
-	$(prove_equivalence) 2>&1 | tee $(BUILD)/eq_release/check.log
+	$(prove_equivalence) 2>&1 | tee $(EQ_RELEASE_DIR)/check.log
 
 # sign-off
 .PHONY: early signoff-sdc signoff-ci signoff
