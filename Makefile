@@ -255,12 +255,13 @@ FINAL_CHECK_VARS := CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DB=$(BUILD)/fina
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) --record
 	$(MAKE) -k own-checks $(FINAL_CHECK_VARS)
+	$(MAKE) equivalence-release
 
 # continuous integration
 .PHONY: ci ci-flow
 ci-flow: place_detail check-floorplan early equivalence
 
-ci: ci-flow signoff-ci power-groups-cases lef-pins-cases
+ci: ci-flow signoff-ci power-groups-cases lef-pins-cases equivalence-release
 
 # simulation of the testbench
 TB_FILES := $(RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) $(wildcard model/*.sv) \
