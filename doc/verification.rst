@@ -447,6 +447,33 @@ of the bench, which stays as it is for release 1.1.
      - a run of 2^28 cycles, or a start value of the counter near the carry,
        which the ports cannot set
 
+The unit clock gates of release 1.1 add survivors of their own, since a
+gate that opens more often than it needs to changes nothing at the ports,
+and most idle terms only matter in states that the bench does not reach.
+The mutant check on the unit gate RTL (``make signoff-ci``) left these two
+besides 19 and 109. An enable stuck at 1 would show in the idle power check
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what catches it
+   * - 25
+     - ``!rst_n`` inverted in the enable of core 0's program trace encoder
+       gate, which then stays open outside reset and closes in reset unless
+       another term holds it open
+     - the equivalence of the netlist with release 1.0's
+       (``make equivalence-release``, in CI), which failed on the same
+       inversion made in the module; in the bench's resets another term of
+       the enable is always high
+   * - 93
+     - ``!settled`` inverted in the enable of source 5's FIFO gate
+     - the same equivalence, which failed on the same inversion made in the
+       module; in every state the bench reaches, ``msg_avail`` changes only
+       in a cycle in which another term of the enable is high
+
 Code coverage
 -------------
 
