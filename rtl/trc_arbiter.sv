@@ -8,10 +8,7 @@ module trc_arbiter
 (
   input  logic clk,
   input  logic rst_n,
-  // No reader here. Synthesis makes this unit's clock gates from its register enables.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0] arb_limit,
   input  logic [SOURCES-1:0] msg_avail,
   input  logic [SOURCES-1:0][63:0] head_data,
@@ -87,6 +84,9 @@ module trc_arbiter
     end
   endfunction
 
+  // clock of every register but the output stage, from the unit gate
+  logic unit_clk;
+
   // head decode
   logic [SOURCES-1:0][CLASSES-1:0] head_class;
   logic [SOURCES-1:0][1:0] head_rest;
@@ -106,7 +106,7 @@ module trc_arbiter
   logic [SOURCES-1:0][1:0] seen_rest;
   logic [SOURCES-1:0] seen_odd;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int source = 0; source < SOURCES; source++) begin
       if (!rst_n) begin
         seen[source] <= 1'b0;
@@ -304,7 +304,7 @@ module trc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       pop <= '0;
       pop_last <= '0;
@@ -316,7 +316,7 @@ module trc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       active <= '0;
       remaining <= '0;
@@ -329,7 +329,7 @@ module trc_arbiter
   end
 
   // round robin pointers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
       if (!rst_n) begin
         last_served[class_index] <= '0;
@@ -341,7 +341,7 @@ module trc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       last_rescued <= '0;
     end else if (grant && rescue) begin
@@ -366,7 +366,7 @@ module trc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int source = 0; source < SOURCES; source++) begin
       if (!rst_n) begin
         passes[source] <= '0;
@@ -378,6 +378,8 @@ module trc_arbiter
     end
   end
 
+  // The starved flags follow ARB_LIMIT in every cycle, so they run on the
+  // ungated clock.
   always_ff @(posedge clk) begin
     for (int source = 0; source < SOURCES; source++) begin
       if (!rst_n) begin
@@ -402,7 +404,7 @@ module trc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       word_data <= '0;
       word_single <= '0;
@@ -412,7 +414,7 @@ module trc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       word_write <= 1'b0;
     end else if (capture) begin
@@ -420,7 +422,7 @@ module trc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       word_read <= 1'b0;
     end else if (drain) begin
@@ -428,7 +430,7 @@ module trc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       word_count <= '0;
     end else if (capture || drain) begin
@@ -436,7 +438,7 @@ module trc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       high_half <= 1'b0;
     end else if (push && resync_count == 3'd0) begin
@@ -444,13 +446,26 @@ module trc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       resync_count <= 3'(RESYNC_WORDS);
     end else if (push && resync_count != 3'd0) begin
       resync_count <= resync_count - 3'd1;
     end
   end
+
+  // unit gate
+  // Nothing here changes while no FIFO offers a message and nothing is
+  // seen, popped or buffered, and no resynchronization word is left. The
+  // output stage below drives the port and stays on the ungated clock, so
+  // its registers keep the port's skew budget.
+  trc_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(|seen || |msg_avail || |pop || |pop_last || |popped || remaining != 2'd0 ||
+            resync_count != 3'd0 || word_count != 2'd0 || !rst_n),
+    .test_enable(scan_en),
+    .gclk(unit_clk)
+  );
 
   // output skid buffer
   logic send_load;

@@ -97,7 +97,20 @@ module trc_dt_encoder
   // words, which is from the cycle after reserve.
   assign holding = msg_pending || reserve;
 
-  always_ff @(posedge clk) begin
+  // unit gate
+  // With no entry at the head, no loss pending and the message control idle,
+  // no register of the encoder changes, so its clock stops.
+  logic control_idle;
+  logic unit_clk;
+
+  trc_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(head_valid || lost_pending || alen_fresh_q || !control_idle || !rst_n),
+    .test_enable(scan_en),
+    .gclk(unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       lost_taken_q <= 1'b0;
     end else if (pop) begin
@@ -107,7 +120,7 @@ module trc_dt_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       need_sync_q <= 1'b1;
     end else if (msg_drop || loss) begin
@@ -117,7 +130,7 @@ module trc_dt_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       last_addr_q <= '0;
     end else if (msg_load) begin
@@ -127,7 +140,7 @@ module trc_dt_encoder
 
   // The lead length is stale for a cycle after the address or the entry
   // changes, and a compressed access waits for it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       alen_fresh_q <= 1'b0;
     end else begin
@@ -135,7 +148,7 @@ module trc_dt_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       alen_q <= '0;
     end else if (head_valid && !alen_fresh_q) begin
@@ -178,7 +191,7 @@ module trc_dt_encoder
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       msg_field1_q <= '0;
       msg_field3_q <= '0;
@@ -191,7 +204,7 @@ module trc_dt_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       msg_field2_q <= '0;
     end else if (msg_load && !join_next) begin
@@ -213,7 +226,8 @@ module trc_dt_encoder
   trc_msg_control #(
     .SRC(SRC)
   ) u_control (
-    .clk(clk),
+    .clk(unit_clk),
+    .free_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .time_now(time_now),
@@ -244,7 +258,8 @@ module trc_dt_encoder
     .loss(loss),
     .field_valid(field_valid),
     .field(field),
-    .field_ready(field_ready)
+    .field_ready(field_ready),
+    .idle(control_idle)
   );
 
 endmodule

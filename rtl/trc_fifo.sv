@@ -21,6 +21,27 @@ module trc_fifo
   input  logic pop_last
 );
 
+  // unit gate
+  // With no write, reservation, pop or SRAM read in flight, only msg_avail
+  // could still change, and only if it does not yet show the prefetch. The
+  // SRAM and its own gate stay on the ungated clock.
+  logic unit_clk;
+  logic head_valid;
+  logic read_pending;
+  logic sram_empty;
+  logic popping;
+  logic [7:0] message_count;
+  logic settled;
+
+  assign settled = msg_avail == (head_valid && message_count != 8'd0 && !popping);
+
+  trc_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(wr_valid || reserve || pop || read_pending || !sram_empty || !settled || !rst_n),
+    .test_enable(scan_en),
+    .gclk(unit_clk)
+  );
+
   // fill level
   logic [7:0] level_reserved;
   logic [7:0] level_next;
@@ -28,7 +49,7 @@ module trc_fifo
   assign level_reserved = reserve ? level + {5'd0, reserve_words} : level;
   assign level_next = pop ? level_reserved - 8'd1 : level_reserved;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       level <= '0;
     end else if (reserve || pop) begin
@@ -37,9 +58,7 @@ module trc_fifo
   end
 
   // prefetch occupancy after this cycle's pop
-  logic head_valid;
   logic next_valid;
-  logic read_pending;
   logic [63:0] next_data;
   logic kept_none;
   logic kept_one;
@@ -52,7 +71,6 @@ module trc_fifo
   // SRAM pointers, with a wrap bit
   logic [7:0] write_pointer;
   logic [7:0] read_pointer;
-  logic sram_empty;
 
   // what enters the prefetch
   logic bypass;
@@ -72,7 +90,7 @@ module trc_fifo
   // meets the write of the same word.
   assign sram_read = !sram_empty && (kept_none || (kept_one && !read_pending));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (sram_write) begin
@@ -80,7 +98,7 @@ module trc_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
     end else if (sram_read) begin
@@ -89,7 +107,7 @@ module trc_fifo
   end
 
   // The empty flag is kept in a flop so that the pointer compare stays off the SRAM enables.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       sram_empty <= 1'b1;
     end else if (sram_write != sram_read) begin
@@ -97,7 +115,7 @@ module trc_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
@@ -125,7 +143,7 @@ module trc_fifo
   assign next_load = arrival && kept_one;
   assign head_valid_next = !kept_none || arrival;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       head_data <= '0;
     end else if (head_load) begin
@@ -133,7 +151,7 @@ module trc_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       next_data <= '0;
     end else if (next_load) begin
@@ -141,7 +159,7 @@ module trc_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       next_valid <= 1'b0;
@@ -152,12 +170,10 @@ module trc_fifo
   end
 
   // complete messages
-  logic [7:0] message_count;
   logic [7:0] message_count_next;
   logic message_in;
   logic message_out;
   logic messages_next;
-  logic popping;
   logic popping_next;
 
   assign message_in = wr_valid && wr_eom;
@@ -179,7 +195,7 @@ module trc_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       message_count <= '0;
     end else if (message_in || message_out) begin
@@ -187,7 +203,7 @@ module trc_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       popping <= 1'b0;
     end else if (pop) begin
@@ -195,7 +211,7 @@ module trc_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       msg_avail <= 1'b0;
     end else begin

@@ -14,6 +14,7 @@ module trc_msg_control
   parameter bit CERTAIN_WRITE = 1'b0
 ) (
   input  logic clk,
+  input  logic free_clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic [TIME_WIDTH-1:0] time_now,
@@ -41,6 +42,9 @@ module trc_msg_control
   input  logic [63:0] msg_field3,
   input  logic [6:0] msg_field3_len,
   input  logic loss,
+
+  // nothing to do at the next edge, for the encoder's unit gate
+  output logic idle,
 
   // packer
   output logic field_valid,
@@ -131,9 +135,12 @@ module trc_msg_control
   // time message in the cycle after a load. We take that as the decision
   // and never drop the candidate, so that a register write of THRESHOLD or
   // STALL_MODE in between can only delay it.
+  // This flop and reserve_words_q follow the level and the threshold in
+  // every cycle, so they run on the ungated clock and the unit gate need
+  // not wait for them.
   logic room_ahead_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       room_ahead_q <= 1'b0;
     end else begin
@@ -223,7 +230,7 @@ module trc_msg_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       reserve_words_q <= '0;
     end else begin
@@ -308,5 +315,9 @@ module trc_msg_control
 
   assign field_valid = field_valid_q;
   assign field = field_q;
+
+  // Idle holds every register on clk as it is, provided the encoder loads
+  // no candidate and reports no loss.
+  assign idle = !pending_q && !sending_q && !overrun_pending_q && !reserve_q && !overrun_q && !field_valid_q;
 
 endmodule

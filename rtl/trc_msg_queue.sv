@@ -52,6 +52,18 @@ module trc_msg_queue #(
   assign ring_write = taken && head_valid;
   assign read_advance = popped && (!ring_empty || taken);
 
+  // unit gate
+  // The encoder pops and acknowledges a loss only while an entry or a loss
+  // is pending, so without those and without a push nothing here changes.
+  logic unit_clk;
+
+  trc_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(push || head_valid || lost_pending || !rst_n),
+    .test_enable(scan_en),
+    .gclk(unit_clk)
+  );
+
   // entry as stored: loss flag and event
   logic [WIDTH:0] new_entry;
   logic [WIDTH:0] ring_head;
@@ -68,7 +80,7 @@ module trc_msg_queue #(
     logic [WIDTH:0] stored;
 
     trc_clock_gate u_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable((ring_write && write_select[entry]) || !rst_n),
       .test_enable(scan_en),
       .gclk(entry_clk)
@@ -92,7 +104,7 @@ module trc_msg_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       write_select <= RING'(1);
     end else if (ring_write) begin
@@ -100,7 +112,7 @@ module trc_msg_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       read_select <= RING'(1);
     end else if (read_advance) begin
@@ -113,7 +125,7 @@ module trc_msg_queue #(
   logic head_clk;
 
   trc_clock_gate u_gate_head (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(head_load || !rst_n),
     .test_enable(scan_en),
     .gclk(head_clk)
@@ -135,7 +147,7 @@ module trc_msg_queue #(
   assign count_kept = taken ? count + 1'b1 : count;
   assign count_popped = taken ? count : count - 1'b1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       count <= '0;
       head_valid <= 1'b0;

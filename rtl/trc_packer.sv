@@ -27,16 +27,25 @@ module trc_packer
   logic [6:0] held_len;
   logic [63:0] held_data;
   logic flush;
+  logic unit_clk;
   logic take;
   logic take_clk;
   logic [63:0] len_mask;
+
+  // unit gate
+  trc_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(field_valid || held || flush || wr_valid || !rst_n),
+    .test_enable(scan_en),
+    .gclk(unit_clk)
+  );
 
   assign field_ready = !(held && flush);
   assign take = field_valid && field_ready;
   assign len_mask = {64{1'b1}} >> (7'd64 - field.len);
 
   trc_clock_gate u_gate_input (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(take || !rst_n),
     .test_enable(scan_en),
     .gclk(take_clk)
@@ -88,7 +97,7 @@ module trc_packer
   logic merge_clk;
 
   trc_clock_gate u_gate_merge (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(merge || !rst_n),
     .test_enable(scan_en),
     .gclk(merge_clk)
@@ -105,7 +114,7 @@ module trc_packer
   end
 
   // control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       held <= 1'b0;
       flush <= 1'b0;
@@ -122,7 +131,7 @@ module trc_packer
   assign write_word = merge && (word_full || held_last);
 
   trc_clock_gate u_gate_output (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(write_word || flush || !rst_n),
     .test_enable(scan_en),
     .gclk(out_clk)
@@ -138,7 +147,7 @@ module trc_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
     end else begin

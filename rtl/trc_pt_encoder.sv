@@ -215,7 +215,20 @@ module trc_pt_encoder
   // words, which is from the cycle after reserve.
   assign holding = msg_pending || reserve;
 
-  always_ff @(posedge clk) begin
+  // unit gate
+  // With no entry at the head, no loss pending and the message control idle,
+  // no register of the encoder changes, so its clock stops.
+  logic control_idle;
+  logic unit_clk;
+
+  trc_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(head_valid || lost_pending || alen_fresh_q || !control_idle || !rst_n),
+    .test_enable(scan_en),
+    .gclk(unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       step_q <= STEP_WATCH;
       lost_taken_q <= 1'b0;
@@ -230,7 +243,7 @@ module trc_pt_encoder
   end
 
   // encoder state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       need_sync_q <= 1'b1;
     end else if (msg_drop || loss) begin
@@ -240,7 +253,7 @@ module trc_pt_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       icnt_q <= '0;
       hist_q <= 32'd1;
@@ -266,7 +279,7 @@ module trc_pt_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       last_target_q <= '0;
     end else if (target_load) begin
@@ -280,7 +293,7 @@ module trc_pt_encoder
 
   assign select_change = act && ((step_next == STEP_SLOT1) != at_slot1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       alen_fresh_q <= 1'b0;
     end else begin
@@ -288,7 +301,7 @@ module trc_pt_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       alen_q <= '0;
     end else if (head_valid && !alen_fresh_q) begin
@@ -342,7 +355,7 @@ module trc_pt_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       msg_field1_q <= '0;
       msg_time_high_q <= '0;
@@ -352,7 +365,7 @@ module trc_pt_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       msg_field2_q <= '0;
     end else if (target_load) begin
@@ -360,7 +373,7 @@ module trc_pt_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       msg_field3_q <= '0;
     end else if (msg_load && !plan_watch && !plan_sync) begin
@@ -395,7 +408,8 @@ module trc_pt_encoder
     .SRC(SRC),
     .CERTAIN_WRITE(1'b1)
   ) u_control (
-    .clk(clk),
+    .clk(unit_clk),
+    .free_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .time_now(time_now),
@@ -423,7 +437,8 @@ module trc_pt_encoder
     .loss(loss),
     .field_valid(field_valid),
     .field(field),
-    .field_ready(field_ready)
+    .field_ready(field_ready),
+    .idle(control_idle)
   );
 
 endmodule

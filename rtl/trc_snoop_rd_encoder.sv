@@ -90,7 +90,20 @@ module trc_snoop_rd_encoder
   assign lost_ack = !msg_pending && take_lost_pending;
   assign pop = (msg_load && !(plan_address && head.r_valid)) || (msg_settled && plan_skip);
 
-  always_ff @(posedge clk) begin
+  // unit gate
+  // With no entry at the head, no loss pending and the message control idle,
+  // no register of the encoder changes, so its clock stops.
+  logic control_idle;
+  logic unit_clk;
+
+  trc_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(head_valid || lost_pending || alen_fresh_q || !control_idle || !rst_n),
+    .test_enable(scan_en),
+    .gclk(unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       data_step_q <= 1'b0;
       lost_taken_q <= 1'b0;
@@ -104,7 +117,7 @@ module trc_snoop_rd_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       need_sync_q <= 1'b1;
     end else if (msg_drop || loss) begin
@@ -114,7 +127,7 @@ module trc_snoop_rd_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       last_addr_q <= '0;
     end else if (address_load) begin
@@ -122,7 +135,7 @@ module trc_snoop_rd_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       alen_fresh_q <= 1'b0;
     end else begin
@@ -130,7 +143,7 @@ module trc_snoop_rd_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       alen_q <= '0;
     end else if (head_valid && !alen_fresh_q) begin
@@ -153,7 +166,7 @@ module trc_snoop_rd_encoder
   assign data_field1 = {6'd0, head.r_resp, head.r_last, head.r_beat, 4'd0, head.r_seq, head.r_id,
                         TCODE_BUS_DATA, SOURCE, 4'd4, time_low};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       msg_field1_q <= '0;
       msg_field2_q <= '0;
@@ -180,7 +193,8 @@ module trc_snoop_rd_encoder
   trc_msg_control #(
     .SRC(SRC)
   ) u_control (
-    .clk(clk),
+    .clk(unit_clk),
+    .free_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .time_now(time_now),
@@ -211,7 +225,8 @@ module trc_snoop_rd_encoder
     .loss(loss),
     .field_valid(field_valid),
     .field(field),
-    .field_ready(field_ready)
+    .field_ready(field_ready),
+    .idle(control_idle)
   );
 
 endmodule

@@ -117,7 +117,20 @@ module trc_snoop_wr_encoder
 
   assign pop = (msg_load && !more_after) || (msg_settled && plan_skip);
 
-  always_ff @(posedge clk) begin
+  // unit gate
+  // With no entry at the head, no loss pending and the message control idle,
+  // no register of the encoder changes, so its clock stops.
+  logic control_idle;
+  logic unit_clk;
+
+  trc_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(head_valid || lost_pending || alen_fresh_q || !control_idle || !rst_n),
+    .test_enable(scan_en),
+    .gclk(unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       step_q <= STEP_ADDRESS;
       lost_taken_q <= 1'b0;
@@ -131,7 +144,7 @@ module trc_snoop_wr_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       need_sync_q <= 1'b1;
     end else if (msg_drop || loss) begin
@@ -141,7 +154,7 @@ module trc_snoop_wr_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       last_addr_q <= '0;
     end else if (address_load) begin
@@ -149,7 +162,7 @@ module trc_snoop_wr_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       alen_fresh_q <= 1'b0;
     end else begin
@@ -157,7 +170,7 @@ module trc_snoop_wr_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       alen_q <= '0;
     end else if (head_valid && !alen_fresh_q) begin
@@ -188,7 +201,7 @@ module trc_snoop_wr_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       msg_field1_q <= '0;
       msg_time_high_q <= '0;
@@ -198,7 +211,7 @@ module trc_snoop_wr_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       msg_field2_q <= '0;
     end else if (msg_load && !plan_response) begin
@@ -222,7 +235,8 @@ module trc_snoop_wr_encoder
   trc_msg_control #(
     .SRC(SRC)
   ) u_control (
-    .clk(clk),
+    .clk(unit_clk),
+    .free_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .time_now(time_now),
@@ -253,7 +267,8 @@ module trc_snoop_wr_encoder
     .loss(loss),
     .field_valid(field_valid),
     .field(field),
-    .field_ready(field_ready)
+    .field_ready(field_ready),
+    .idle(control_idle)
   );
 
 endmodule
