@@ -382,6 +382,52 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "cts: $delays clock buffers in front of early capture gates"
 
+# Port registers on the free tree
+# Most flops sit behind a unit gate, a gate's delay after the free tree,
+# which moved the mean arrival later and left the port registers on free
+# leaves up to 43 ps early at SS. A leaf net that clocks a port register
+# early by more than the limit gets a clock buffer in front of its loads,
+# one more in each pass. Capture flops follow their gates above.
+set port_flops {}
+foreach pin $port_pins {
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    lappend port_flops [get_full_name $cell]
+  }
+}
+set port_flops [lsort -unique $port_flops]
+set port_delays 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival trace_clk func_slow]
+  set early {}
+  foreach name $port_flops {
+    set clock [get_pins -quiet $name/CLK]
+    if {$clock eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $clock]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {$driver eq "" || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] ||
+        [string match capture_leaf* [get_full_name [get_cells -of_objects $driver]]]} {
+      continue
+    }
+    if {[clock_arrival $clock] - $mean < -$::env(CTS_GATE_EARLY_LIMIT)} {
+      dict set early [get_full_name $net] 1
+    }
+  }
+  if {[dict size $early] == 0} {
+    break
+  }
+  foreach net [lsort [dict keys $early]] {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction==input"]
+    insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+      -buffer_name portdelay_$port_delays -net_name portdelay_net_$port_delays
+    incr port_delays
+  }
+}
+puts "cts: $port_delays clock buffers in front of early port registers"
+
 estimate_parasitics -placement
 set mean [mean_clock_arrival trace_clk func_slow]
 foreach gate $capture_gates {
