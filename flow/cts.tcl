@@ -382,51 +382,90 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "cts: $delays clock buffers in front of early capture gates"
 
-# Port registers on the free tree
+# Early leaves of the free tree
 # Most flops sit behind a unit gate, a gate's delay after the free tree,
-# which moved the mean arrival later and left the port registers on free
-# leaves up to 43 ps early at SS. A leaf net that clocks a port register
-# early by more than the limit gets a clock buffer in front of its loads,
-# one more in each pass. Capture flops follow their gates above.
-set port_flops {}
-foreach pin $port_pins {
-  set cell [get_cells -of_objects $pin]
-  if {![string match ICG* [get_property $cell ref_name]]} {
-    lappend port_flops [get_full_name $cell]
+# which moves the mean arrival later. The port registers on free leaves then
+# came out up to 43 ps early at SS, and the watchpoint flops, on free leaves
+# too, 50 ps earlier than the capture flops that feed them, which cost the
+# compare paths their setup. Each free leaf whose registers arrive early on
+# average by more than the limit gets a clock buffer in front of its loads,
+# one more in each pass. Registers behind the capture gates follow their
+# gates above, and those behind unit gates are the mean.
+proc upstream_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {$driver eq ""} {
+    return [list $net ""]
+  }
+  return [list $net [get_cells -of_objects $driver]]
+}
+
+# the leaf net above a register's clock pin, if no unit, capture or SRAM
+# gate lies between it and the clock port
+proc free_leaf {pin} {
+  set leaf ""
+  while 1 {
+    lassign [upstream_driver $pin] net cell
+    if {$cell eq ""} {
+      return $leaf
+    }
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[string match *u_unit_gate* $name] || [string match *u_capture.u_gate* $name] ||
+        [string match capture_leaf* $name] || [string match *u_sram* $name]} {
+      return ""
+    }
+    if {[string match ICG* $master]} {
+      set pin [get_pins $name/CLK]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      if {$leaf eq ""} {
+        set leaf [get_full_name $net]
+      }
+      set pin [get_pins $name/A]
+    } else {
+      return ""
+    }
   }
 }
-set port_flops [lsort -unique $port_flops]
-set port_delays 0
+set leaf_delays 0
 for {set pass 0} {$pass < 3} {incr pass} {
+  array unset leaf_of
   estimate_parasitics -placement
   set mean [mean_clock_arrival trace_clk func_slow]
+  set offsets [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name==CLK"] {
+    set clock_net [get_full_name [get_nets -of_objects $pin]]
+    if {![info exists leaf_of($clock_net)]} {
+      set leaf_of($clock_net) [free_leaf $pin]
+    }
+    set leaf $leaf_of($clock_net)
+    if {$leaf eq ""} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene func_slow -digits 3 $pin}
+    if {![regexp {\(trace_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      continue
+    }
+    dict lappend offsets $leaf [expr {($early + $late) / 2 - $mean}]
+  }
   set early {}
-  foreach name $port_flops {
-    set clock [get_pins -quiet $name/CLK]
-    if {$clock eq ""} {
-      continue
-    }
-    set net [get_nets -of_objects $clock]
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    if {$driver eq "" || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] ||
-        [string match capture_leaf* [get_full_name [get_cells -of_objects $driver]]]} {
-      continue
-    }
-    if {[clock_arrival $clock] - $mean < -$::env(CTS_GATE_EARLY_LIMIT)} {
-      dict set early [get_full_name $net] 1
+  foreach leaf [lsort [dict keys $offsets]] {
+    set values [dict get $offsets $leaf]
+    if {[tcl::mathop::+ {*}$values] / [llength $values] < -$::env(CTS_GATE_EARLY_LIMIT)} {
+      lappend early $leaf
     }
   }
-  if {[dict size $early] == 0} {
+  if {[llength $early] == 0} {
     break
   }
-  foreach net [lsort [dict keys $early]] {
+  foreach net $early {
     set loads [get_pins -of_objects [get_nets $net] -filter "direction==input"]
     insert_buffer -buffer_cell $delay_cell -load_pins $loads \
-      -buffer_name portdelay_$port_delays -net_name portdelay_net_$port_delays
-    incr port_delays
+      -buffer_name leafdelay_$leaf_delays -net_name leafdelay_net_$leaf_delays
+    incr leaf_delays
   }
 }
-puts "cts: $port_delays clock buffers in front of early port registers"
+puts "cts: $leaf_delays clock buffers in front of early free leaves"
 
 estimate_parasitics -placement
 set mean [mean_clock_arrival trace_clk func_slow]
@@ -436,6 +475,27 @@ foreach gate $capture_gates {
   puts [format "cts: %s from %s, flops %+.1f ps from the mean" [string map {\\ ""} [$gate getName]] \
     [[[$gate findITerm CLK] getNet] getName] [expr {[clock_arrival $pin] - $mean}]]
 }
+
+# Watchpoint flops later
+# The compares from the capture flops and the configuration registers into
+# the watchpoint flops are the longest paths of the design, and the flops
+# behind unit gates and capture gates arrive later than the free leaves that
+# clock the watchpoints. Each watchpoint's clock gate takes
+# WATCHPOINT_CLOCK_BUFFERS clock buffers in front of its clock pin; its
+# flops feed trace control through a few cells.
+set skew_gates 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![string match ICG* [[$inst getMaster] getName]] || ![regexp {^g_core\[\d+\]\.g_wp\[\d+\]\.} $name]} {
+    continue
+  }
+  for {set step 0} {$step < $::env(WATCHPOINT_CLOCK_BUFFERS)} {incr step} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/CLK] \
+      -buffer_name skewdelay_$skew_gates -net_name skewdelay_net_$skew_gates
+    incr skew_gates
+  }
+}
+puts "cts: $skew_gates clock buffers in front of the watchpoint clock gates"
 
 # Port budgets count from the registers' mean arrival, which exists only now,
 # so both modes read their constraints again.
@@ -447,7 +507,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 
 # repair at SS and FF
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # A gate sized up can overlap its neighbour, so the legalizer may shift the

@@ -114,8 +114,19 @@ setting CTS_SINK_CLUSTER_DIAMETER 20
 setting CAPTURE_GATE_CELL ICGx4_ASAP7_75t_L
 setting CAPTURE_LEAF_BUFFER BUFx6f_ASAP7_75t_L
 setting SRAM_GATE_CELL ICGx8DC_ASAP7_75t_L
-setting CTS_GATE_LATE_LIMIT 20
 setting CTS_GATE_EARLY_LIMIT 20
+
+# Behind the unit gates most flops arrive later than the free leaves, so a
+# capture gate more than 10 ps after the mean moves up a level. At 20 the
+# capture flops of core 3 came out 28 ps late and took that from the
+# watchpoint compares that they feed.
+setting CTS_GATE_LATE_LIMIT 10
+
+# Each watchpoint's clock gate takes this many clock buffers in front of it,
+# which moves its flops towards the mean of the capture flops and the
+# configuration registers that feed its compares. Two cost the paths into
+# trace control more than they gave.
+setting WATCHPOINT_CLOCK_BUFFERS 1
 
 # Clock slew is judged at TT, where it must stay under 60 ps. The tree is
 # built at SS, whose edges are about a sixth slower, so it aims at 70 ps.
@@ -128,6 +139,12 @@ setting CTS_MAX_SLEW 70
 # better than sign-off's. Hence 4.
 setting SETUP_MARGIN 5
 setting HOLD_MARGIN 4
+
+# The tree stage repairs setup to a margin of its own. The watchpoint
+# compares lose 6 to 10 ps from the tree to the routed layout, more than the
+# ECO's repair takes back: with 5 here the routed design ended at -0.1 ps at
+# SS, with 12 at +12.0.
+setting CTS_SETUP_MARGIN 12
 
 # Hold trim on the routed layout, in ps
 # Repair leaves the capture paths behind the core input ports 10 to 30 ps
