@@ -47,3 +47,16 @@ trial_cts_small_ports,4215b3e+port sizing,eco,5.3,0.0,7.1,0,0,,"as trial_cts_sma
 trial_cts_x3_ports,4fc4773 (4 threads),eco,10.3,0.0,6.0,0,0,,"BUFx3 as the smallest tree cell, small buffers sized up on port-register clock paths (48 cells); idle 13.8% (4.365 of 31.595 mW); port registers within 33.7 ps of the mean at SS, 26.3 at TT, 22.5 at FF; worst TT clock pin slew 45.3 ps"
 release_6df078f,6df078f,final,10.3,0.0,6.0,0,0,17619.7,"make signoff in a clean clone: SIGNOFF PASS (28 passed, 6 not applicable), sign-off setup +6.48 ps, hold +7.20 ps, clock slew 39.2 ps at TT, port skew 32.8 ps, IR 0.74%; own checks all pass: idle 13.8% (4.365 of 31.595 mW), single core 22.0%, IR 1.26%/1.59% at 1.25x, SLVT 3.7%, utilization 52.4%/62.9%, port registers within 33.7 ps at SS; same netlist and DEF as trial_cts_x3_ports"
 release_13479f3,13479f3 (release 1.0),final,10.3,0.0,6.0,0,0,17619.7,"make signoff then signoff run --release in a clean clone of release 1.0: SIGNOFF PASS (28 passed, 6 not applicable), then --release SIGNOFF PASS (29 passed, 5 not applicable, record within 2%); netlist and DEF byte for byte those of release_6df078f, every sign-off figure and own-check line equal; CI passed on another clean clone in 18 min 39 s"
+release_1_0_cts,13479f3,cts,0.7,0.0,6.2,,,,"release 1.0's tree stage, power by make power-* at that stage: idle 4.448, single core 7.035, sustained 31.476 mW; port registers within 32.6 ps of the mean at SS"
+unit_gates,c2eb735,cts,-0.0,0.0,4.4,,,,"41 unit gates, sized by repair: idle 2.206, single core 5.246, sustained 32.005 mW; core 0 stall flop 43.1 ps before the mean at SS (limit 40)"
+unit_gates_port_leaves,f291542,final,-0.4,-0.5,5.5,0,0,,"a clock buffer in front of each free leaf with an early port register (10); tree stage: setup +1.0, hold +4.5, idle 2.229, single core 5.268, sustained 32.019 mW, port registers within 39.0 ps; routed worst path a core 3 watchpoint compare"
+unit_gates_icgx4,f291542+unit gates at ICGx4 (not kept),cts,0.2,0.0,4.5,,,,"unit gates held at ICGx4 LVT: idle 2.135, single core 5.195, sustained 32.187 mW (gates -0.23 mW, trees behind them +0.48 mW at full load)"
+unit_gates_direct,175591b+direct drive (not kept),cts,-28.9,-152.3,4.5,,,,"unit gates drive their sinks directly, 291 buffers out: idle 2.268, single core 5.259, sustained 31.626 mW; watchpoint compares 29 ps short"
+unit_gates_free_leaves,175591b+free leaves,final,2.0,0.0,6.0,0,0,,"free leaves whose registers are early on average delayed (22 buffers); tree stage: setup +1.0, idle 2.261, single core 5.305, sustained 32.066 mW; routed worst path core 3 watchpoint compares"
+unit_gates_direct_leaves,175591b+direct drive+free leaves (not kept),cts,-35.3,-170.3,4.5,,,,"the two changes above together (44 leaf buffers); power not measured"
+unit_gates_late10,175591b+free leaves+late limit 10,final,1.9,0.0,6.1,0,0,,"capture gates moved up when more than 10 ps late; tree stage setup +5.9; routed worst path configuration registers to core 3 watchpoints"
+unit_gates_limits10,175591b+free leaves+limits 10 (not kept),cts,-45.3,-588.9,4.0,,,,"early limit 10 as well: 144 leaf buffers"
+unit_gates_limits10_wp,175591b+limits 10+watchpoint buffer (not kept),cts,-27.5,-259.9,4.5,,,,"as unit_gates_limits10 with one buffer in front of each watchpoint gate"
+unit_gates_wp1,175591b+free leaves+late 10+watchpoint buffer,final,-0.1,-0.1,6.2,0,0,,"one buffer in front of each watchpoint gate; tree stage: setup +5.6, idle 2.275, single core 5.309, sustained 32.055 mW; routed worst path configuration registers to core 3 watchpoints"
+unit_gates_wp2,175591b+free leaves+late 10+two watchpoint buffers (not kept),cts,2.9,0.0,4.5,,,,"two buffers in front of each watchpoint gate; worst path still capture flops to core 2 watchpoints"
+unit_gates_wp1_margin12,37dfaae,final,12.0,0.0,5.2,0,0,,"as unit_gates_wp1 with the tree stage repairing setup to 12 ps (tree stage +6.4); own checks on the final layout: idle 2.226 mW (6.9%), single core 5.255 mW (16.4%), sustained 32.042 mW, port registers within 19.1/23.2/4.1 ps at SS, TT clock slew 44.9 ps, SLVT 5.2%, scan shift, reset and IR pass"

@@ -1,0 +1,244 @@
+Unit clock gates
+================
+
+Release 1.1 puts a clock gate at the root of each event queue, encoder,
+packer, FIFO and the arbiter (41 gates), open only while the unit can
+change, as the plan describes (Clock gating, Unit gates). This record has
+the proof that the function did not change, the trials that were judged at
+the clock tree stage, and the figures that decided the layout.
+
+Function
+--------
+
+The bench runs all 13 runs of the design's list on the unit gate RTL in the
+simulator, every one passing (``make sim TEST=...``). ``make
+equivalence-release`` synthesizes the RTL of 13479f3 (release 1.0) with the
+same script, which gives 1.0's synthesized netlist byte for byte, and proves
+the new synthesized netlist equal to it register by register, with every
+clock gate read as a register enable. Release 1.0's sign-off proved that
+netlist equal to its RTL, so the new netlist is equal to the 1.0 RTL. The
+proof took about a minute. With ``lost_pending`` left out of the program
+trace encoder's enable (the loss of review row 3) the same target failed and
+named the encoder's history registers. Proofs of the new netlist straight
+against the 1.0 RTL gave no verdict in any of three modes, because the
+reference read from that RTL names its registers apart from the new netlist.
+The tool's lines are in ``tools/logs/eqcheck_release.txt``. CI and ``make
+signoff`` run the target.
+
+The proof holds ``scan_en`` and ``scan_mode`` low, reads the gate's latch as
+an enable and looks for no glitch on an enable. Gate-level simulation and
+timing in sign-off cover those, and nothing but the power check shows that a
+gate ever closes.
+
+Trials
+------
+
+Each trial took the design through placement and the clock tree stage, and
+its power was measured there (``make power-idle power-single_core
+power-sustained CHECK_DB=build/cts/gabbro_trc.odb``, TT, wires estimated from
+placement, propagated clocks). Setup and hold are the flow's at the end of
+the clock tree stage. The port skew is the worst port register's distance
+from the mean arrival at SS (own check, limit 40 ps). The rows are in
+``runs.csv`` under the same names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - idle mW
+     - single core mW
+     - sustained mW
+     - setup ps
+     - hold ps
+     - port skew ps
+     - note
+
+   * - ``release_1_0_cts``
+     - release 1.0's clock tree database (13479f3)
+     - 4.448
+     - 7.035
+     - 31.476
+     - +0.7
+     - +6.2
+     - 32.6
+     -
+
+   * - ``unit_gates``
+     - 41 unit gates, sized by repair
+     - 2.206
+     - 5.246
+     - 32.005
+     - -0.0
+     - +4.4
+     - 43.1
+     - ``coreN_stall`` flop of core 0 early; fails the 40 ps
+
+   * - ``unit_gates_port_leaves``
+     - a clock buffer in front of each free leaf with an early port register (10)
+     - 2.229
+     - 5.268
+     - 32.019
+     - +1.0
+     - +4.5
+     - 39.0
+     - routed and ECO: setup -0.4, hold +5.5 (capture to watchpoint compares)
+
+   * - ``unit_gates_icgx4``
+     - unit gates held at ICGx4 (LVT)
+     - 2.135
+     - 5.195
+     - 32.187
+     - +0.2
+     - +4.5
+     -
+     - gates 0.23 mW less at full load, the trees behind them 0.48 mW more
+
+   * - ``unit_gates_direct``
+     - unit gates drive their sinks directly, 291 buffers out
+     - 2.268
+     - 5.259
+     - 31.626
+     - -28.9
+     - +4.5
+     -
+     - watchpoint compares 29 ps short
+
+   * - ``unit_gates_free_leaves``
+     - a clock buffer in front of each free leaf whose registers are early on average (22)
+     - 2.261
+     - 5.305
+     - 32.066
+     - +1.0
+     - +4.5
+     - 39
+     - routed and ECO: setup +2.0, hold +6.0 (core 3 watchpoint compares)
+
+   * - ``unit_gates_direct_leaves``
+     - the two above together
+     -
+     -
+     -
+     - -35.3
+     - +4.5
+     -
+     -
+
+   * - ``unit_gates_late10``
+     - free leaves, capture gates moved up above 10 ps late
+     -
+     -
+     -
+     - +5.9
+     - +4.5
+     -
+     - routed and ECO: setup +1.9 (configuration registers to watchpoints)
+
+   * - ``unit_gates_limits10``
+     - also free leaves delayed above 10 ps early (144 buffers)
+     -
+     -
+     -
+     - -45.3
+     - +4.0
+     -
+     -
+
+   * - ``unit_gates_limits10_wp``
+     - also one buffer in front of each watchpoint gate
+     -
+     -
+     -
+     - -27.5
+     - +4.5
+     -
+     -
+
+   * - ``unit_gates_wp1``
+     - late limit 10 and one buffer in front of each watchpoint gate
+     - 2.275
+     - 5.309
+     - 32.055
+     - +5.6
+     - +4.5
+     -
+     - routed and ECO: setup -0.1 (configuration registers to watchpoints)
+
+   * - ``unit_gates_wp1_margin12``
+     - as unit_gates_wp1, the tree stage repairing setup to 12 ps
+     -
+     -
+     -
+     - +6.4
+     - +4.5
+     -
+     - routed and ECO: setup +12.0, hold +5.2; the own checks on that layout below
+   * - ``unit_gates_wp2``
+     - as unit_gates_wp1 with two buffers
+     -
+     -
+     -
+     - +2.9
+     - +4.5
+     -
+     -
+
+Decision
+--------
+
+Every variant meets the idle and single-core targets at the clock tree
+stage with room to spare (2.1 to 2.3 mW against 3.0, 5.2 to 5.3 mW against
+5.5). Timing was the hard part. The unit gates move the mean clock arrival
+about 24 ps later, so the flops on the free tree come out early against it:
+first the port registers (``unit_gates``), then the watchpoint flops, whose
+compares from the capture flops and the configuration registers are the
+longest paths of the design. Delaying early free leaves to the mean, holding
+the capture gates within 10 ps of it, one clock buffer in front of each
+watchpoint gate and a setup margin of 12 ps at the tree stage together gave
++12.0 ps at SS after routing and the ECO (``unit_gates_wp1_margin12``). That
+is the layout of the merge f70ae4a, with these own checks on its final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.0 (``release_13479f3``)
+     - unit gates (``unit_gates_wp1_margin12``)
+   * - idle, standard cells
+     - 4.365 mW (13.8%)
+     - 2.226 mW (6.9%)
+   * - single core, standard cells
+     - 6.954 mW (22.0%)
+     - 5.255 mW (16.4%)
+   * - sustained, standard cells
+     - 31.595 mW
+     - 32.042 mW
+   * - flow setup at SS, hold at FF
+     - +10.3, +6.0 ps
+     - +12.0, +5.2 ps
+   * - port registers off the mean at SS (core, snoop, tx)
+     - 33.7 ps worst
+     - 19.1, 23.2, 4.1 ps
+   * - clock slew at TT, worst pin
+     - 45.3 ps
+     - 44.9 ps
+   * - SLVT share
+     - 3.7%
+     - 5.2%
+   * - scan shift, four-state reset, IR drop
+     - pass
+     - pass
+
+Sustained power rises by 0.45 mW. The unit gates themselves toggle in every
+cycle of full load and drive a subtree of their own, which costs about as
+much as the free tree saves there. Three attempts at it missed: unit gates
+held at ICGx4 saved 0.23 mW in the gates and lost 0.48 mW in the larger
+trees behind them (``unit_gates_icgx4``); unit gates that drive their sinks
+directly came to 31.626 mW but left the watchpoint compares 29 ps short
+(``unit_gates_direct``), and 35 ps with the free leaves delayed as well
+(``unit_gates_direct_leaves``). The sustained target of 31.6 mW stays open
+with its best figure of 32.042 mW, limited by the clock power of the unit
+gates and their subtrees at full load, whose recovery through direct drive
+costs the watchpoint compares their setup.
+
