@@ -115,13 +115,21 @@ Reset and scan
   as in function.
 Clock tree
   A unit gate takes the place of a tree level near the root of its unit's
-  subtree: the unit's subtree is built below its gate, then the trunk to the
-  unit gates and the flops on every edge. A gate placed at a leaf instead
-  made the tree builder delay the rest of the tree to match (about 170
-  buffers more, tried in 1.0 with a gate in front of each event queue). The
-  unit gates are sized up for their subtrees. Paths between units and from
-  unit registers to port registers are timed with the propagated tree, and
-  the port registers keep their 40 ps budget.
+  subtree: the tree builder treats it as a sink of the trunk and builds the
+  unit's subtree below it, and repair sizes it for that subtree. A gate
+  placed at a leaf instead made the tree builder delay the rest of the tree
+  to match (about 170 buffers more, tried in 1.0 with a gate in front of
+  each event queue). Behind the unit gates most flops arrive about 24 ps
+  later than in 1.0, so the flow moves the free tree towards their mean:
+  each free leaf whose registers arrive more than 20 ps early on average
+  gets a clock buffer, a capture gate whose flops arrive more than 10 ps
+  late moves up a level, and each watchpoint gate gets one clock buffer in
+  front of it, because the compares from the capture flops and the
+  configuration registers into the watchpoint flops are the longest paths
+  of the design. The tree stage repairs setup to 12 ps, since those
+  compares lose 6 to 10 ps from the tree to the routed layout. Port
+  registers keep their 40 ps budget. The trials that led here are in the
+  run record of the unit gates.
 Costs
   An encoder that owes an overrun message while the port is held, or waits
   for room in stall mode, keeps its gate open with nothing changing. So
