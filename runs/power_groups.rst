@@ -179,3 +179,132 @@ every cycle and stay on the free tree.
 The figures come from ``make power-groups`` with ``GROUPS_DB`` and
 ``GROUPS_CELLS`` at the release 1.0 build's final database and power
 reports.
+
+Release 1.1
+-----------
+
+The same grouping on the final layout of the clean clone of f70ae4a (unit
+clock gates, hold trim), with the power that its ``make power-ir`` wrote.
+``make power-groups`` with the defaults gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells 1.0
+     - cells 1.1
+     - idle 1.0
+     - idle 1.1
+     - single core 1.0
+     - single core 1.1
+     - sustained 1.0
+     - sustained 1.1
+   * - trace clock tree ahead of the gates
+     - 373
+     - 188
+     - 3.027
+     - 1.497
+     - 3.027
+     - 1.497
+     - 3.027
+     - 1.497
+   * - first clock gates
+     - 412
+     - 139
+     - 0.353
+     - 0.124
+     - 0.476
+     - 0.216
+     - 1.476
+     - 1.035
+   * - flops on every edge
+     - 434
+     - 151
+     - 0.674
+     - 0.240
+     - 0.700
+     - 0.244
+     - 0.826
+     - 0.245
+   * - clock tree behind gates
+     - 2,301
+     - 2,668
+     - 0.006
+     - 0.007
+     - 0.344
+     - 0.603
+     - 3.842
+     - 5.368
+   * - gates behind gates
+     - 342
+     - 656
+     - 0.012
+     - 0.024
+     - 0.012
+     - 0.145
+     - 0.256
+     - 1.079
+   * - flops behind gates
+     - 28,997
+     - 29,280
+     - 0.094
+     - 0.105
+     - 1.362
+     - 1.475
+     - 15.116
+     - 15.685
+   * - register clock domain
+     - 111
+     - 99
+     - 0.025
+     - 0.023
+     - 0.025
+     - 0.023
+     - 0.025
+     - 0.023
+   * - hold buffers
+     - 11,249
+     - 7,191
+     - 0.001
+     - 0.002
+     - 0.029
+     - 0.028
+     - 0.525
+     - 0.439
+   * - port buffers
+     - 1,400
+     - 1,400
+     - 0.001
+     - 0.001
+     - 0.024
+     - 0.024
+     - 0.274
+     - 0.259
+   * - other logic
+     - 55,846
+     - 56,460
+     - 0.172
+     - 0.203
+     - 0.955
+     - 1.000
+     - 6.227
+     - 6.412
+   * - standard cells
+     - 102,477
+     - 99,245
+     - 4.365
+     - 2.226
+     - 6.954
+     - 5.254
+     - 31.595
+     - 32.042
+
+The free tree now reaches 139 gates (41 of them unit gates) and 151 flops,
+through 188 buffers, and draws half of what it did. In idle that is most of
+the saving; the first gates and the flops on every edge give the rest. At
+full load the unit gates and the subtrees behind them cost about what the
+smaller free tree saves, so the tree behind the gates grew by 1.5 mW and the
+gates behind gates by 0.8 mW, and sustained power rose by 0.45 mW. Hold buffers fell from 11,249 to 7,191:
+the trim sized 834 down and took 379 out, and the ECO's repair rounds added
+fewer than in 1.0. The scan enable tree (1,012 and 1,013 cells, no power) is
+left out of the table and counted in the total.
