@@ -112,7 +112,7 @@ $(2): $(dir $(2))$(1).sha
 	$$(call run_layout,$(1),$(dir $(2))$(1).log,flow/$(1).tcl)
 endef
 
-$(eval $(call layout_stage,floorplan,$(BUILD)/floorplan/$(TOP).odb,$(SYN_NETLIST) $(SDC_FUNC)))
+$(eval $(call layout_stage,floorplan,$(BUILD)/floorplan/$(TOP).odb,$(SYN_NETLIST) $(SDC_FUNC) flow/pins.tcl))
 $(eval $(call layout_stage,pdn,$(BUILD)/pdn/$(TOP).odb,$(BUILD)/floorplan/$(TOP).odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/scan/swapped.odb,$(BUILD)/pdn/$(TOP).odb))
 $(eval $(call layout_stage,place_global,$(BUILD)/place/global.odb,$(BUILD)/scan/swapped.odb $(SDC_FUNC)))
@@ -261,7 +261,7 @@ signoff: layout
 .PHONY: ci ci-flow
 ci-flow: place_detail check-floorplan early equivalence
 
-ci: ci-flow signoff-ci power-groups-cases lef-pins-cases equivalence-release
+ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases equivalence-release
 
 # simulation of the testbench
 TB_FILES := $(RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) $(wildcard model/*.sv) \
@@ -430,6 +430,19 @@ lef-pins:
 lef-pins-cases:
 	python3 scripts/lef_pins.py --before tests/cases/lef_pins_small.lef --after tests/cases/lef_pins_small.lef
 	! python3 scripts/lef_pins.py --before tests/cases/lef_pins_small.lef --after tests/cases/lef_pins_moved.lef
+
+# The pin boxes that the floorplan takes, written from a DEF (PIN_DEF, the
+# floorplan DEF of release 1.0's clean-clone build), and the script refused
+# on a pin without a layer
+.PHONY: pin-boxes pin-boxes-cases
+pin-boxes:
+	test -n "$(PIN_DEF)"
+	python3 scripts/pin_places.py --def $(PIN_DEF) \
+	  --source "the floorplan DEF of release 1.0 (13479f3, make layout in a clean clone)" --out flow/pins.tcl
+
+pin-boxes-cases:
+	! python3 scripts/pin_places.py --def tests/cases/pin_places_nolayer.def --source case \
+	  --out $(BUILD)/pin_boxes_case.tcl
 
 # sizes and checksums of the hand-off views, for the run record
 .PHONY: handoff-list

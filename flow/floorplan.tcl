@@ -172,29 +172,28 @@ foreach inst $srams {
 }
 
 # pins
-proc port_names {pattern} {
-  return [lmap port [get_ports $pattern] {get_full_name $port}]
+# Every signal pin stays where release 1.0 has it, so that the chip's
+# integration does not change. The boxes come from 1.0's floorplan, whose io
+# placer put the core ports on the west edge in their core's band, the snoop
+# ports on the north edge, the port and register interfaces and the clocks
+# on the east edge and scan on the south edge.
+source [file join [file dirname [info script]] pins.tcl]
+set tech [ord::get_db_tech]
+foreach box $pin_boxes {
+  lassign $box name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins.tcl names $name, which is no port of the design"
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus PLACED
 }
-
-for {set core 0} {$core < 4} {incr core} {
-  set top [expr {$core_y1 - ($core + 1) * $band_h - 1.0}]
-  set bottom [expr {$core_y1 - ($core + 2) * $band_h + 1.0}]
-  set_io_pin_constraint -pin_names [port_names core${core}_*] -region left:$bottom-$top
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin in pins.tcl"
+  }
 }
-set_io_pin_constraint -pin_names [port_names snoop_*] -region top:*
-set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:*
-
-set middle [expr {$die_h / 2}]
-set_io_pin_constraint -pin_names [port_names tx_*] \
-  -region right:[expr {$middle - 8}]-[expr {$middle + 8}]
-set_io_pin_constraint -pin_names {trace_clk trace_rst_n} \
-  -region right:[expr {$middle + 10}]-[expr {$middle + 14}]
-set csr_top [expr {$core_y0 + 24}]
-set_io_pin_constraint -pin_names [port_names csr_*] -region right:$core_y0-$csr_top
-set_io_pin_constraint -pin_names {reg_clk reg_rst_n} \
-  -region right:[expr {$csr_top + 2}]-[expr {$csr_top + 6}]
-
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 save_stage [stage_dir floorplan] $::env(DESIGN_NAME)
