@@ -378,9 +378,13 @@ proc driver_of {net} {
 # The timer sees no edge on these nets, so repair sizes their buffers and
 # inverters down to the smallest cells, which left slews near 0.7 ns on long
 # wires. Sign-off still judges those slews, so from detailed placement on
-# the cells keep the size they were placed with. Returns how many there are.
+# the cells keep the size they were placed with. Repair at placement can
+# still put a cell below x1 into a cone (an INVxp33 driving two buffers read
+# 0.64 ns at sign-off), so those are taken to x2 first. Returns how many
+# cells there are.
 proc keep_constant_cones {} {
   set block [ord::get_db_block]
+  set db [ord::get_db]
   set queue [lmap port $::env(CONSTANT_PORTS) {[$block findBTerm $port] getNet}]
   set held 0
   array set kept {}
@@ -388,8 +392,12 @@ proc keep_constant_cones {} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] &&
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master] &&
           ![info exists kept($inst)]} {
+        if {[regexp {^(BUF|INV)(?:xp33|xp67|x1)(_ASAP7_75t_\w+)$} $master -> kind flavor]} {
+          $inst swapMaster [$db findMaster ${kind}x2$flavor]
+        }
         set kept($inst) 1
         $inst setDoNotTouch 1
         incr held
