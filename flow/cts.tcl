@@ -316,12 +316,12 @@ foreach name [lsort -unique [lmap pin $port_pins {get_full_name [get_cells -of_o
 puts "cts: $resized small clock buffers sized up on the paths to port registers"
 
 # The gate and its load take about as long as a leaf buffer, give or take a
-# level. A gate whose flops come out more than a buffer's delay after the
-# mean of the tree moves one level up, at most twice. One whose flops come
-# out early by more than the early limit moves onto the output of its
-# nearest leaf buffer instead: an early capture flop takes its lead out of
-# the input ports' setup budget, which hold buffers on the same paths
-# already squeeze.
+# level. A gate whose flops come out more than CTS_GATE_LATE_LIMIT after
+# the mean of the tree moves one level up, at most CTS_GATE_MOVES times. One
+# whose flops come out early by more than the early limit moves onto the
+# output of its nearest leaf buffer instead: an early capture flop takes its
+# lead out of the input ports' setup budget, which hold buffers on the same
+# paths already squeeze.
 set ::clock_tree_built 1
 proc clock_arrival {pin} {
   with_output_to_variable text {report_arrival -scene func_slow -digits 3 $pin}
@@ -330,7 +330,7 @@ proc clock_arrival {pin} {
   }
   return [expr {($early + $late) / 2}]
 }
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < $::env(CTS_GATE_MOVES)} {incr round} {
   estimate_parasitics -placement
   set mean [mean_clock_arrival trace_clk func_slow]
   foreach gate $capture_gates {

@@ -122,6 +122,11 @@ setting CTS_GATE_EARLY_LIMIT 20
 # watchpoint compares that they feed.
 setting CTS_GATE_LATE_LIMIT 10
 
+# One move up at most. With the pins at release 1.0's places a second move
+# hung the capture gates of cores 2 and 3 on a net near the root, whose
+# routed wires put their flops 46 ps after the mean at SS.
+setting CTS_GATE_MOVES 1
+
 # Each watchpoint's clock gate takes this many clock buffers in front of it,
 # which moves its flops towards the mean of the capture flops and the
 # configuration registers that feed its compares. Two cost the paths into
