@@ -195,50 +195,63 @@ compares from the capture flops and the configuration registers are the
 longest paths of the design. Delaying early free leaves to the mean, holding
 the capture gates within 10 ps of it, one clock buffer in front of each
 watchpoint gate and a setup margin of 12 ps at the tree stage together gave
-+12.0 ps at SS after routing and the ECO (``unit_gates_wp1_margin12``). That
-is the layout of the merge f70ae4a, with these own checks on its final
-database:
++12.0 ps at SS after routing and the ECO (``unit_gates_wp1_margin12``, merge
+f70ae4a).
+
+That layout had moved 1,306 of the 1,412 signal pins, because the io placer
+places them for the netlist it is given. From 8c17aff every pin takes the box
+that release 1.0's floorplan gave it (``flow/pins.tcl``, written by
+``make pin-boxes`` from 1.0's floorplan DEF), and the LEF pins and outline
+of the hand-off must equal 1.0's (``make lef-pins``). With the pins back,
+the second move up of late capture gates hung the gates of cores 2 and 3 on
+a net near the root and put their flops 43 to 46 ps after the mean at SS
+(``pins_1_0``, ``pins_cones``), and a late limit of 20 ps lost the watchpoint
+compares again (``pins_late20``). One move at most gave the candidate of
+4b23c47 (``pins_one_move``), whose own checks all pass:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - 1.0 (``release_13479f3``)
-     - unit gates (``unit_gates_wp1_margin12``)
+     - 1.1 candidate (``pins_one_move``, 4b23c47)
    * - idle, standard cells
      - 4.365 mW (13.8%)
-     - 2.226 mW (6.9%)
+     - 2.304 mW (7.3%)
    * - single core, standard cells
      - 6.954 mW (22.0%)
-     - 5.255 mW (16.4%)
+     - 5.214 mW (16.6%)
    * - sustained, standard cells
      - 31.595 mW
-     - 32.042 mW
+     - 31.480 mW
    * - flow setup at SS, hold at FF
      - +10.3, +6.0 ps
-     - +12.0, +5.2 ps
+     - +10.7, +5.1 ps
    * - port registers off the mean at SS (core, snoop, tx)
      - 33.7 ps worst
-     - 19.1, 23.2, 4.1 ps
+     - 23.5, 23.0, 5.8 ps
    * - clock slew at TT, worst pin
      - 45.3 ps
      - 44.9 ps
    * - SLVT share
      - 3.7%
-     - 5.2%
+     - 5.9%
+   * - utilization, floorplan and final
+     - 52.4%, 62.9%
+     - 52.2%, 62.2%
    * - scan shift, four-state reset, IR drop
      - pass
      - pass
 
-Sustained power rises by 0.45 mW. The unit gates themselves toggle in every
-cycle of full load and drive a subtree of their own, which costs about as
-much as the free tree saves there. Three attempts at it missed: unit gates
-held at ICGx4 saved 0.23 mW in the gates and lost 0.48 mW in the larger
-trees behind them (``unit_gates_icgx4``); unit gates that drive their sinks
-directly came to 31.626 mW but left the watchpoint compares 29 ps short
-(``unit_gates_direct``), and 35 ps with the free leaves delayed as well
-(``unit_gates_direct_leaves``). The sustained target of 31.6 mW stays open
-with its best figure of 32.042 mW, limited by the clock power of the unit
-gates and their subtrees at full load, whose recovery through direct drive
-costs the watchpoint compares their setup.
-
+Sustained power depends on the layout more than on the unit gates alone:
+the unit gates and their subtrees toggle in every cycle of full load and
+cost about what the smaller free tree saves. With the moved pins it came to
+32.042 mW, 0.45 mW over 1.0. Three attempts at that layout missed: unit
+gates held at ICGx4 saved 0.23 mW in the gates and lost 0.48 mW in the
+larger trees behind them (``unit_gates_icgx4``); unit gates that drive
+their sinks directly came to 31.626 mW but left the watchpoint compares 29
+ps short (``unit_gates_direct``), and 35 ps with the free leaves delayed as
+well (``unit_gates_direct_leaves``). With the pins at 1.0's places the
+placement is shorter where the ports are, and the candidate reads 31.480
+mW, under the target of 31.6 mW by 0.12 mW. That margin is small, so the
+release's own power run decides it.
