@@ -34,7 +34,7 @@ Trials
 ------
 
 Each trial took the design through placement and the clock tree stage, and
-its power was measured there (``make power-idle power-single_core
+its power was measured there, unless its note names the routed layout (``make power-idle power-single_core
 power-sustained CHECK_DB=build/cts/gabbro_trc.odb``, TT, wires estimated from
 placement, propagated clocks). Setup and hold are the flow's at the end of
 the clock tree stage. The port skew is the worst port register's distance
@@ -182,6 +182,42 @@ from the mean arrival at SS (own check, limit 40 ps). The rows are in
      - +4.5
      -
      -
+   * - ``pins_1_0``
+     - every pin at release 1.0's place
+     - 2.255
+     - 5.154
+     - 31.267
+     - +1.3
+     - +4.5
+     - 42.9
+     - figures of the routed layout: setup +7.3, hold +6.0; power and skew from the own checks on it
+   * - ``pins_cones``
+     - constant cones' cells at x2 at least
+     - 2.319
+     - 5.240
+     - 31.483
+     - +0.6
+     - +4.3
+     - 45.7
+     - routed: setup +8.1, hold +5.9; power and skew from the own checks on it
+   * - ``pins_late20``
+     - capture gate late limit 20 again
+     -
+     -
+     -
+     - +0.3
+     - +4.5
+     -
+     - routed: setup +2.2
+   * - ``pins_one_move``
+     - a late capture gate moves up once at most
+     - 2.304
+     - 5.214
+     - 31.480
+     - +8.2
+     - +4.5
+     - 23.5
+     - routed: setup +10.7, hold +5.1; power and skew from the own checks on it; the candidate (4b23c47)
 
 Decision
 --------
