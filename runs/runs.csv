@@ -60,7 +60,7 @@ unit_gates_limits10_wp,175591b+limits 10+watchpoint buffer (not kept),cts,-27.5,
 unit_gates_wp1,175591b+free leaves+late 10+watchpoint buffer,final,-0.1,-0.1,6.2,0,0,,"one buffer in front of each watchpoint gate; tree stage: setup +5.6, idle 2.275, single core 5.309, sustained 32.055 mW; routed worst path configuration registers to core 3 watchpoints"
 unit_gates_wp2,175591b+free leaves+late 10+two watchpoint buffers (not kept),cts,2.9,0.0,4.5,,,,"two buffers in front of each watchpoint gate; worst path still capture flops to core 2 watchpoints"
 unit_gates_wp1_margin12,37dfaae,final,12.0,0.0,5.2,0,0,,"as unit_gates_wp1 with the tree stage repairing setup to 12 ps (tree stage +6.4); own checks on the final layout: idle 2.226 mW (6.9%), single core 5.255 mW (16.4%), sustained 32.042 mW, port registers within 19.1/23.2/4.1 ps at SS, TT clock slew 44.9 ps, SLVT 5.2%, scan shift, reset and IR pass"
-pins_1_0,8c17aff,final,7.3,0.0,6.0,0,0,,"every signal pin at release 1.0's place (the unit gate netlist had moved 1,306 pins); own checks: idle 2.255, single core 5.254 (16.5%), sustained 31.267 mW; port registers of the core ports 42.9 ps after the mean at SS (limit 40)"
+pins_1_0,8c17aff,final,7.3,0.0,6.0,0,0,,"every signal pin at release 1.0's place (the unit gate netlist had moved 1,306 pins); own checks: idle 2.255, single core 5.154 (16.5%), sustained 31.267 mW; port registers of the core ports 42.9 ps after the mean at SS (limit 40)"
 pins_cones,2288d4e,final,8.1,0.0,5.9,0,0,,"as pins_1_0 with the constant cones' cells below x1 taken to x2; own checks: idle 2.319, single core 5.240, sustained 31.483 mW; core port registers 45.7 ps after the mean at SS (limit 40): capture gates of cores 2 and 3 moved up twice onto a net near the root"
 pins_late20,2288d4e+late limit 20 (not kept),final,2.2,0.0,6.5,0,0,,"capture gate late limit back at 20 ps: setup lost on the watchpoint compares"
 pins_one_move,4b23c47,final,10.7,0.0,5.1,0,0,,"one move up at most for a late capture gate; own checks all pass: idle 2.304 mW (7.3%), single core 5.214 mW (16.6%), sustained 31.480 mW, port registers within 23.5/23.0/5.8 ps at SS, TT clock slew 44.9 ps, SLVT 5.9%, utilization 52.2/62.2%"
