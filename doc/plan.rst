@@ -715,10 +715,18 @@ interface document unless it says so.
   watchpoint count is already the fewest allowed, so only shallower queues
   or narrower entries could bring the size down.
 - Idle power rests on the part of the trace clock tree ahead of the clock
-  gates, which toggles in every cycle. On one placement of the present
-  netlist it read from 13.3% to 15.6% of full load with different cells in
-  the tree (run record "Layout closure after the RTL freeze"), so a change
-  to the tree can move it by a point or two.
+  gates, which toggles in every cycle. In release 1.0 it read from 13.3% to
+  15.6% of full load with different cells in the tree. The unit gates of
+  release 1.1 took it to about 7%, but they cost clock power at full load,
+  and the sustained figure of the 1.1 candidate is only 0.12 mW under the
+  release's target of no rise.
+- A unit gate enable stuck at 1, or a term that opens it more often than
+  needed, changes nothing at the ports. The equivalence with release 1.0
+  rejects a missing term, but only the power check shows a gate that never
+  closes.
+- The watchpoint compares, from the capture flops and the configuration
+  registers, are the longest paths of the design, and behind the unit gates
+  they rely on the watchpoint gates being clocked one buffer late.
 - The register port's wait after a trace reset is counted in trace clock
   cycles (24), and covers a register clock period of up to 8.8 ns. A slower
   ``reg_clk`` would need trace-side state that survives the reset.

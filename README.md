@@ -24,9 +24,38 @@ repository carries no tags, so this table is the record.
 | release | commit | sign-off run | record |
 |---|---|---|---|
 | 1.0 | 13479f3 | `make signoff`, then `signoff run signoff/gabbro_trc.toml --release`, both `SIGNOFF PASS` | [runs/signoff.rst](runs/signoff.rst), [runs/signoff.csv](runs/signoff.csv) |
-| 1.1 | not released | work on standby power is under way on main | [runs/power_groups.rst](runs/power_groups.rst) |
+| 1.1 | not released yet | candidate layout of 4b23c47 (unit clock gates), not yet signed off from a clean clone | [runs/unit_gates.rst](runs/unit_gates.rst), [runs/power_groups.rst](runs/power_groups.rst) |
 
 ## Status
+
+Release 1.1 lowers standby power with a clock gate at the root of each
+event queue, encoder, packer, FIFO and the arbiter (41 unit gates, the plan's
+Clock gating section), trims the hold buffers on the core input ports in the
+ECO stage ([runs/hold_trim.rst](runs/hold_trim.rst)), and keeps every pin of
+release 1.0. Its candidate is the layout of 4b23c47, built in a work tree
+from that commit; it is **not signed off yet**. The function is that of
+1.0: the locked bench passes every run on the new RTL, and the synthesized
+netlist is proved equal to 1.0's netlist register by register with clock
+gates read as enables (`make equivalence-release`, run by CI and `make
+signoff`). Figures of the candidate, from the project's own checks on its
+final layout ([runs/unit_gates.rst](runs/unit_gates.rst)):
+
+| figure | 1.0 | 1.1 target | 1.1 candidate (4b23c47) | state |
+|---|---|---|---|---|
+| idle, standard cells | 4.365 mW | at most 3.0 mW | 2.304 mW (7.3% of full load) | met by the own check, to be confirmed by the release run |
+| single core, standard cells | 6.954 mW | at most 5.5 mW | 5.214 mW (16.6%) | met by the own check, to be confirmed |
+| sustained, standard cells | 31.595 mW | at most 31.6 mW | 31.480 mW | met by the own check, by 0.12 mW; to be confirmed |
+| setup slack at SS, sign-off | +6.48 ps | at least +6.5 ps | flow +10.7 ps; sign-off SLACK_FIGURE | SLACK_STATE |
+| pins and outline | release 1.0's | unchanged | every signal pin takes 1.0's box in the floorplan; the LEF comparison runs on the release's hand-off | open until the release's `make handoff` |
+
+Every other own check passes on the candidate: port registers within 23.5
+ps of the mean at SS, clock slew 44.9 ps at TT, SLVT 5.9%, scan shift, the
+four-state reset check and IR drop. The whole sign-off ran on a clean clone
+of the unit gate merge f70ae4a, whose io placer had moved 1,306 pins:
+F70_RESULT Open for release 1.1: `make signoff` and `--release` on a clean
+clone of the release commit, `make power-ir`, `make handoff`, `make
+handoff-check` and `make lef-pins` against 1.0's abstract, and further DRC
+seeds on that layout.
 
 Release 1.0 is commit 13479f3, and it is **signed off**. In
 a clean clone of that commit, `make signoff` ended in `SIGNOFF PASS` for
@@ -101,8 +130,9 @@ make ci
 
 runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow
 through detailed placement with its floorplan and scan check, the equivalence
-of the placed netlist with the RTL, and the early sign-off of the placed
-layout. `.ci/run` installs what it needs and calls it. `make own-checks` runs
+of the placed netlist with the RTL and of the synthesized netlist with
+release 1.0's, the early sign-off of the placed layout and the cases of the
+project's small scripts. `.ci/run` installs what it needs and calls it. `make own-checks` runs
 the project's own checks (scan shift, four-state reset, Vt share, port skew,
 power ratios, IR drop); `make signoff` builds the layout, runs the whole
 sign-off with `--record` and then the own checks. `make handoff` writes the
