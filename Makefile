@@ -261,7 +261,7 @@ signoff: layout
 .PHONY: ci ci-flow
 ci-flow: place_detail check-floorplan early equivalence
 
-ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases equivalence-release
+ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases port-slack-cases equivalence-release
 
 # simulation of the testbench
 TB_FILES := $(RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) $(wildcard model/*.sv) \
@@ -443,6 +443,18 @@ pin-boxes:
 pin-boxes-cases:
 	! python3 scripts/pin_places.py --def tests/cases/pin_places_nolayer.def --source case \
 	  --out $(BUILD)/pin_boxes_case.tcl
+
+# Slack of the capture endpoints behind the core input ports, from a
+# sign-off run's per-endpoint timing
+PORT_SLACK_TIMING ?= $(BUILD)/signoff/$(TOP)/timing
+
+.PHONY: port-slack port-slack-cases
+port-slack:
+	python3 scripts/port_slack.py --timing $(PORT_SLACK_TIMING)
+
+port-slack-cases:
+	python3 scripts/port_slack.py --timing tests/cases/port_slack --expect 2 > /dev/null
+	! python3 scripts/port_slack.py --timing tests/cases/port_slack --expect 3
 
 # sizes and checksums of the hand-off views, for the run record
 .PHONY: handoff-list

@@ -294,3 +294,33 @@ the saving rests on the 135 cells taken out and the smaller cells. The
 equivalence check, the scan shift check and the hand-off views were not
 run again. The hold buffers of other endpoints, most of the 2,006 that the
 ECO round added, were left as they are.
+
+Release 1.1 candidate
+---------------------
+
+The trim runs in the ECO stage of every layout since. On the release 1.1
+candidate (the layout of 4b23c47, unit clock gates, pins at 1.0's places) it
+sized 949 hold buffers down and took 262 out. ``make port-slack`` read the
+core-port endpoints from ``signoff run --only slack,electrical`` on that
+layout (both groups passed, setup +24.0 ps at SS and hold +4.4 ps at FF over
+the whole design). The same script on the release 1.0 sign-off gives the
+first column. Func and shift read the same hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core-port endpoints (992)
+     - release 1.0 (13479f3)
+     - 1.1 candidate (4b23c47)
+   * - FF hold, min / mean / max
+     - 9.2 / 23.3 / 39.0 ps
+     - 9.7 / 14.2 / 47.0 ps
+   * - FF hold, 10 to 20 ps
+     - 219
+     - 954
+   * - TT hold, min / mean / max
+     - 23.3 / 38.4 / 52.2 ps
+     - 13.9 / 23.1 / 62.9 ps
+   * - SS setup (func), min / mean / max
+     - 6.5 / 30.6 / 61.6 ps
+     - 34.2 / 60.9 / 90.7 ps
