@@ -203,3 +203,27 @@ Continuous integration
 ``.ci/run`` in another clean clone of 13479f3, with an empty HOME and an
 empty environment apart from ``PATH``, passed in 18 min 39 s (00:03 to
 00:22 UTC), while the release run went on.
+
+Release 1.1 work
+----------------
+
+Release 1.1 is not signed off yet. Two runs bear on it.
+
+The whole sign-off ran once with ``make signoff`` on a clean clone of the
+unit gate merge f70ae4a, whose io placer had moved 1,306 of the 1,412 signal
+pins (so that layout cannot be the release). The layout came out byte for
+byte that of the trial ``unit_gates_wp1_margin12``. F70_SIGNOFF
+
+On the candidate layout of 4b23c47 (pins at 1.0's places, built in a work
+tree with that commit's flow), ``signoff run signoff/gabbro_trc.toml --only
+slack,electrical`` passed both groups:
+
+::
+
+  PASS  electrical   13 of 13 items passed, 779 s
+  PASS  slack        36 of 36 items passed, 787 s
+  SIGNOFF PARTIAL gabbro_trc (not signed off): 2 passed
+
+Setup slack at SS is +24.0 ps and hold slack at FF +4.4 ps. The scan_mode
+cone that failed electrical in the run above holds no cell below x2 since
+2288d4e.
