@@ -56,6 +56,11 @@ Every signal pin is a small rectangle on the die edge, on M4 or M6 on the
 west and east edges and on M5 or M7 on the north and south edges. Positions
 are along the edge from the die's lower left corner.
 
+The pins are fixed from release 1.0 on. The floorplan gives every signal
+pin the box that 1.0's floorplan gave it (``flow/pins.tcl``), so a later
+release keeps the outline and the pin map below, and ``make lef-pins``
+compares each release's abstract with 1.0's.
+
 .. list-table::
    :header-rows: 1
 

@@ -33,7 +33,7 @@ event queue, encoder, packer, FIFO and the arbiter (41 unit gates, the plan's
 Clock gating section), trims the hold buffers on the core input ports in the
 ECO stage ([runs/hold_trim.rst](runs/hold_trim.rst)), and keeps every pin of
 release 1.0. Its candidate is the layout of 4b23c47, built in a work tree
-from that commit; it is **not signed off yet**. The function is that of
+with that commit's flow; it is **not signed off yet**. The function is that of
 1.0: the locked bench passes every run on the new RTL, and the synthesized
 netlist is proved equal to 1.0's netlist register by register with clock
 gates read as enables (`make equivalence-release`, run by CI and `make
@@ -45,7 +45,7 @@ final layout ([runs/unit_gates.rst](runs/unit_gates.rst)):
 | idle, standard cells | 4.365 mW | at most 3.0 mW | 2.304 mW (7.3% of full load) | met by the own check, to be confirmed by the release run |
 | single core, standard cells | 6.954 mW | at most 5.5 mW | 5.214 mW (16.6%) | met by the own check, to be confirmed |
 | sustained, standard cells | 31.595 mW | at most 31.6 mW | 31.480 mW | met by the own check, by 0.12 mW; to be confirmed |
-| setup slack at SS, sign-off | +6.48 ps | at least +6.5 ps | flow +10.7 ps; sign-off SLACK_FIGURE | SLACK_STATE |
+| setup slack at SS, sign-off | +6.48 ps | at least +6.5 ps | +24.0 ps (hold +4.4 ps at FF) by `signoff run --only slack,electrical` on the candidate layout, both groups passing; flow +10.7 ps | met by the sign-off subset, to be confirmed by the release run |
 | pins and outline | release 1.0's | unchanged | every signal pin takes 1.0's box in the floorplan; the LEF comparison runs on the release's hand-off | open until the release's `make handoff` |
 
 Every other own check passes on the candidate: port registers within 23.5
