@@ -212,7 +212,17 @@ Release 1.1 is not signed off yet. Two runs bear on it.
 The whole sign-off ran once with ``make signoff`` on a clean clone of the
 unit gate merge f70ae4a, whose io placer had moved 1,306 of the 1,412 signal
 pins (so that layout cannot be the release). The layout came out byte for
-byte that of the trial ``unit_gates_wp1_margin12``. F70_SIGNOFF
+byte that of the trial ``unit_gates_wp1_margin12``. By the time the session's work was landed, the run had given these
+verdicts: lock, size, design, placement, structure, bench, grid, macros,
+coverage, crossings, equiv, rtl, lvs, parasitics, slack (36 of 36), corners,
+drc, mutants, power, gatesim (24 of 24), routing and ir passed; rebuilt,
+frozen and antenna were not applicable; electrical failed on three pins of
+the scan_mode cone, where an INVxp33 that placement repair had put there
+drove two buffers (0.64 ns of slew at SS against 0.32), fixed since 2288d4e.
+The timing audits behind clocks, sdc, constrained and exceptions were still
+running after more than 100 minutes, so this run gave no verdict, and its own
+checks did not run. The own checks had passed on the identical layout of the
+trial.
 
 On the candidate layout of 4b23c47 (pins at 1.0's places, built in a work
 tree with that commit's flow), ``signoff run signoff/gabbro_trc.toml --only

@@ -52,7 +52,12 @@ Every other own check passes on the candidate: port registers within 23.5
 ps of the mean at SS, clock slew 44.9 ps at TT, SLVT 5.9%, scan shift, the
 four-state reset check and IR drop. The whole sign-off ran on a clean clone
 of the unit gate merge f70ae4a, whose io placer had moved 1,306 pins:
-F70_RESULT Open for release 1.1: `make signoff` and `--release` on a clean
+it passed every sign-off group that had ended when this work was landed
+(lock, size, design, placement, structure, bench, grid, macros, coverage,
+crossings, equiv, rtl, lvs, parasitics, slack, corners, drc, mutants, power,
+gatesim, routing and ir), and failed electrical on three pins of the
+scan_mode cone, which 2288d4e fixed; the timing audits behind clocks and the
+constraint checks had not ended ([runs/signoff.rst](runs/signoff.rst)). Open for release 1.1: `make signoff` and `--release` on a clean
 clone of the release commit, `make power-ir`, `make handoff`, `make
 handoff-check` and `make lef-pins` against 1.0's abstract, and further DRC
 seeds on that layout.
@@ -112,7 +117,9 @@ register port's trace reset handshake holds through two resets close
 together (bench `trace_reset_pair`, two commits), and each SRAM's clock runs
 behind a gate opened by its enables (idle power). The outline stayed that of
 the freeze: a core of 142.29 x 228.15 um and a die of 144.45 um wide by
-231.12 um high.
+231.12 um high. Release 1.1 adds the unit clock gates to the RTL of the
+queues, encoders, message controls, packers, FIFOs and the arbiter, with no
+change of function ([runs/unit_gates.rst](runs/unit_gates.rst)).
 
 ## Tools
 
