@@ -7,16 +7,16 @@ gabbro_trc,bench_single_core_start_ns,163.6
 gabbro_trc,bench_sustain_end_ns,5123.6
 gabbro_trc,bench_sustain_start_ns,1123.6
 gabbro_trc,bench_throughput_gbps,40
-gabbro_trc,cell_area_um2,17619.7
+gabbro_trc,cell_area_um2,17368.1
 gabbro_trc,core_area_um2,32463.5
 gabbro_trc,die_area_um2,33385.3
-gabbro_trc,excepted_endpoints,56206
+gabbro_trc,excepted_endpoints,56288
 gabbro_trc,exceptions,18
-gabbro_trc,hold_slack_ns,0.007197
+gabbro_trc,hold_slack_ns,0.004414
 gabbro_trc,max_delays_ns,0.8
 gabbro_trc,period_ns,0.8
-gabbro_trc,power_mw,39.3107
-gabbro_trc,setup_slack_ns,0.006476
-gabbro_trc,synth_cells,81124
-gabbro_trc,timed_endpoints,120710
-gabbro_trc,wire_length_um,657270
+gabbro_trc,power_mw,39.2047
+gabbro_trc,setup_slack_ns,0.02403
+gabbro_trc,synth_cells,80293
+gabbro_trc,timed_endpoints,120792
+gabbro_trc,wire_length_um,633028
