@@ -261,7 +261,7 @@ signoff: layout
 .PHONY: ci ci-flow
 ci-flow: place_detail check-floorplan early equivalence
 
-ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases port-slack-cases equivalence-release
+ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases port-slack-cases drc-windows-cases equivalence-release
 
 # simulation of the testbench
 TB_FILES := $(RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) $(wildcard model/*.sv) \
@@ -455,6 +455,27 @@ port-slack:
 port-slack-cases:
 	python3 scripts/port_slack.py --timing tests/cases/port_slack --expect 2 > /dev/null
 	! python3 scripts/port_slack.py --timing tests/cases/port_slack --expect 3
+
+# Which of the die's DRC windows sign-off DRC runs drew (DRC_RUNS, the --out
+# folders of runs with --only drc and --seed), on the die's grid of 15 x 24
+# windows; the cases are written by a generator under build/. The scripts
+# need the klayout module: the interpreter of PYTHON_EXE, or of the EDA tree
+KLAYOUT_PYTHON ?= $(firstword $(PYTHON_EXE) $(wildcard /opt/eda/bin/python3) python3)
+DRC_GRID := 15 24
+# the die in um, unchanged since the RTL freeze (the floorplan derives it)
+DRC_DIE := 144.45 231.12
+
+.PHONY: drc-windows drc-windows-cases
+drc-windows:
+	test -n "$(DRC_RUNS)"
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --die $(DRC_DIE) --grid $(DRC_GRID) $(DRC_RUNS)
+
+drc-windows-cases:
+	rm -rf $(BUILD)/drc_windows_cases
+	$(KLAYOUT_PYTHON) tests/cases/drc_windows_case.py $(BUILD)/drc_windows_cases
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --die 30 20 --grid 3 2 $(BUILD)/drc_windows_cases/good \
+	  | grep -q '^windows drawn: 3 of 6$$'
+	! $(KLAYOUT_PYTHON) scripts/drc_windows.py --die 30 20 --grid 3 2 $(BUILD)/drc_windows_cases/twice
 
 # sizes and checksums of the hand-off views, for the run record
 .PHONY: handoff-list
