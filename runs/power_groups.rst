@@ -183,9 +183,9 @@ reports.
 Release 1.1
 -----------
 
-The same grouping on the final layout of the clean clone of f70ae4a (unit
-clock gates, hold trim), with the power that its ``make power-ir`` wrote.
-``make power-groups`` with the defaults gives it.
+The same grouping on the final layout of release 1.1 (the clean clone of
+71eea60 that ``make signoff`` signed off), with the power that its ``make
+power-ir`` wrote. ``make power-groups`` with the defaults gives it.
 
 .. list-table::
    :header-rows: 1
@@ -201,110 +201,118 @@ clock gates, hold trim), with the power that its ``make power-ir`` wrote.
      - sustained 1.1
    * - trace clock tree ahead of the gates
      - 373
-     - 188
+     - 241
      - 3.027
-     - 1.497
+     - 1.584
      - 3.027
-     - 1.497
+     - 1.584
      - 3.027
-     - 1.497
+     - 1.584
    * - first clock gates
      - 412
      - 139
      - 0.353
-     - 0.124
+     - 0.112
      - 0.476
-     - 0.216
+     - 0.192
      - 1.476
-     - 1.035
+     - 1.094
    * - flops on every edge
      - 434
      - 151
      - 0.674
-     - 0.240
+     - 0.241
      - 0.700
-     - 0.244
-     - 0.826
      - 0.245
+     - 0.826
+     - 0.246
    * - clock tree behind gates
      - 2,301
-     - 2,668
+     - 2,389
      - 0.006
-     - 0.007
+     - 0.006
      - 0.344
-     - 0.603
+     - 0.504
      - 3.842
-     - 5.368
+     - 4.636
    * - gates behind gates
      - 342
      - 656
      - 0.012
-     - 0.024
+     - 0.022
      - 0.012
-     - 0.145
+     - 0.135
      - 0.256
-     - 1.079
+     - 1.074
    * - flops behind gates
      - 28,997
      - 29,280
      - 0.094
-     - 0.105
+     - 0.104
      - 1.362
-     - 1.475
+     - 1.477
      - 15.116
-     - 15.685
+     - 15.692
    * - register clock domain
      - 111
      - 99
      - 0.025
-     - 0.023
+     - 0.022
      - 0.025
-     - 0.023
+     - 0.022
      - 0.025
-     - 0.023
+     - 0.022
    * - hold buffers
      - 11,249
-     - 7,191
+     - 6,984
      - 0.001
-     - 0.002
+     - 0.001
      - 0.029
-     - 0.028
+     - 0.022
      - 0.525
-     - 0.439
+     - 0.446
    * - port buffers
      - 1,400
-     - 1,400
+     - 1,403
      - 0.001
-     - 0.001
+     - 0.002
      - 0.024
-     - 0.024
+     - 0.025
      - 0.274
-     - 0.259
+     - 0.264
    * - other logic
      - 55,846
-     - 56,460
+     - 56,071
      - 0.172
-     - 0.203
+     - 0.210
      - 0.955
-     - 1.000
+     - 1.007
      - 6.227
-     - 6.412
+     - 6.420
    * - standard cells
      - 102,477
-     - 99,245
+     - 98,426
      - 4.365
-     - 2.226
+     - 2.304
      - 6.954
-     - 5.254
+     - 5.214
      - 31.595
-     - 32.042
+     - 31.480
 
 The free tree now reaches 139 gates (41 of them unit gates) and 151 flops,
-through 188 buffers, and draws half of what it did. In idle that is most of
-the saving; the first gates and the flops on every edge give the rest. At
-full load the unit gates and the subtrees behind them cost about what the
-smaller free tree saves, so the tree behind the gates grew by 1.5 mW and the
-gates behind gates by 0.8 mW, and sustained power rose by 0.45 mW. Hold buffers fell from 11,249 to 7,191:
-the trim sized 834 down and took 379 out, and the ECO's repair rounds added
-fewer than in 1.0. The scan enable tree (1,012 and 1,013 cells, no power) is
-left out of the table and counted in the total.
+through 241 buffers, and draws 1.58 mW, about half of 1.0's 3.03 mW. In idle
+that is most of the saving; the first gates and the flops on every edge give
+the rest. At full load the smaller free tree (1.44 mW less), the fewer first
+gates (0.38 mW) and flops on every edge (0.58 mW) outweigh what the unit
+gates add behind them: the tree behind the gates grew by 0.79 mW, the gates
+behind gates by 0.82 mW and the flops behind gates by 0.58 mW, and sustained
+power fell by 0.12 mW. Hold buffers fell from 11,249 to 6,984: the ECO's
+trim sizes down or takes out those with hold slack well above the margin,
+and its repair rounds added fewer than in 1.0. The scan enable tree (1,012
+and 1,013 cells, no power) is left out of the table and counted in the
+total; fill, taps and end caps are left out of both.
+
+An earlier build, the clean clone of the unit gate merge f70ae4a (pins moved
+by the io placer, a tree with 188 buffers ahead of the gates), gave 2.226,
+5.254 and 32.042 mW. With every pin back at 1.0's place (the run table's
+trials ``pins_*``) sustained power came under 1.0's (31.27 to 31.48 mW).
