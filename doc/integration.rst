@@ -157,7 +157,8 @@ synchronizer, and hold is not checked.
 Setup uncertainty is 24 ps and hold uncertainty 8 ps on both clocks, and the
 block's own derates are 5% early and late. The clock tree inside the block
 puts the mean arrival at the registers this far after the clock pin (the
-``.arrival`` files of the hand-off views of release 1.0):
+``.arrival`` files of the hand-off views of release 1.1, with release 1.0's
+in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +168,23 @@ puts the mean arrival at the registers this far after the clock pin (the
      - TT (ps)
      - FF (ps)
    * - ``trace_clk``
-     - 258.59
-     - 194.88
-     - 159.17
+     - 266.69 (258.59)
+     - 199.16 (194.88)
+     - 161.48 (159.17)
    * - ``reg_clk``
-     - 123.37
-     - 91.65
-     - 73.23
+     - 50.16 (123.37)
+     - 38.38 (91.65)
+     - 31.84 (73.23)
+
+The pins and the port budgets of release 1.1 are those of 1.0, but the
+insertion delays moved: ``trace_clk`` by 8.1 ps later at SS, where the unit
+clock gates add a level to most branches and the tree builder delays the
+free leaves to their mean, and ``reg_clk`` by 73.2 ps earlier at SS, where the
+tree builder now drives the 91 register flops and one clock gate through 7
+buffers instead of 1.0's 19 (why it built the shallower tree was not
+traced). A chip whose clock tree
+balanced to 1.0's arrivals takes these instead; the budgets below count from
+them, as before.
 
 Port timing
 -----------
@@ -230,7 +241,7 @@ with a 5 fF load.
      - 0
 
 So with an input budget of 520 ps at SS, a bundle bit must arrive at the pin
-no later than 259 + 520 = 779 ps after the rising edge at ``trace_clk``. The
+no later than 267 + 520 = 787 ps after the rising edge at ``trace_clk``. The
 Liberty models state the same as setup and hold arcs against the clock pin,
 together with the clock tree delay inside the block. A top with ideal clocks
 can put the budgets straight on its clocks, because OpenSTA then takes that
