@@ -254,6 +254,7 @@ FINAL_CHECK_VARS := CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DB=$(BUILD)/fina
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) --record
+	$(MAKE) setup-target
 	$(MAKE) -k own-checks $(FINAL_CHECK_VARS)
 	$(MAKE) equivalence-release
 
@@ -261,7 +262,7 @@ signoff: layout
 .PHONY: ci ci-flow
 ci-flow: place_detail check-floorplan early equivalence
 
-ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases port-slack-cases drc-windows-cases equivalence-release
+ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases port-slack-cases drc-windows-cases setup-target-cases equivalence-release
 
 # simulation of the testbench
 TB_FILES := $(RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) $(wildcard model/*.sv) \
@@ -353,8 +354,29 @@ $(addprefix activity-,$(WORKLOADS)): activity-%:
 
 # standard-cell power of each workload, and the ratios to the sustained run
 .PHONY: $(addprefix power-,$(WORKLOADS))
+# Release 1.1's own targets (not limits of the specification): standard-cell
+# power at TT of each workload in mW, and the setup slack at SS that sign-off
+# reads, in ps. A miss fails the check and stands in signoff/pending.
+POWER_TARGETS_MW := idle=3.0 single_core=5.5 sustained=31.6
+SETUP_TARGET_PS := 6.5
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+
 power-ratio: $(addprefix power-,$(WORKLOADS))
-	python3 scripts/power_ratio.py judge $(foreach workload,$(WORKLOADS),--log $(POWER_DIR)/$(workload).power.log)
+	python3 scripts/power_ratio.py judge $(foreach workload,$(WORKLOADS),--log $(POWER_DIR)/$(workload).power.log) \
+	  $(addprefix --target ,$(POWER_TARGETS_MW))
+
+.PHONY: setup-target setup-target-cases
+setup-target:
+	python3 scripts/power_ratio.py slack --report $(SIGNOFF_REPORT) --min-setup-ps $(SETUP_TARGET_PS)
+
+# the targets on case logs and reports: met, missed, and a report without the figure
+POWER_TARGET_CASES := $(foreach workload,$(WORKLOADS),--log tests/cases/power_targets/$(workload).power.log)
+setup-target-cases:
+	python3 scripts/power_ratio.py judge $(POWER_TARGET_CASES) $(addprefix --target ,$(POWER_TARGETS_MW)) > /dev/null
+	! python3 scripts/power_ratio.py judge $(POWER_TARGET_CASES) --target sustained=31.4 > /dev/null
+	python3 scripts/power_ratio.py slack --report tests/cases/power_targets/report.json --min-setup-ps $(SETUP_TARGET_PS) > /dev/null
+	! python3 scripts/power_ratio.py slack --report tests/cases/power_targets/report.json --min-setup-ps 30 > /dev/null
+	! python3 scripts/power_ratio.py slack --report tests/cases/power_targets/report_noslack.json --min-setup-ps $(SETUP_TARGET_PS) > /dev/null
 
 $(addprefix power-,$(WORKLOADS)): power-%: activity-%
 	WORKLOAD=$* ACTIVITY=$(abspath $(POWER_DIR)/$*.pins.saif) CHECK_DB=$(abspath $(CHECK_DB)) \

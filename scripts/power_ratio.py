@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Power windows, pin activity and the idle and single-core power ratios."""
+"""Power windows, pin activity, the idle and single-core power ratios, the
+release's own power targets (judge --target WORKLOAD=MW) and its setup slack
+target against a sign-off report (slack)."""
 
 import argparse
 import json
@@ -136,10 +138,40 @@ def judge(arguments):
         print(f"FIGURE power_ratio_{workload}_pct {share:.1f}")
         if share > limit:
             bad.append(workload)
+    for target in arguments.target or []:
+        workload, _, bound = target.partition("=")
+        if workload not in power:
+            fail(f"target {target}: no such workload")
+        try:
+            bound = float(bound)
+        except ValueError:
+            fail(f"target {target}: no bound in mW")
+        verdict = "PASS" if power[workload] <= bound else "FAIL"
+        print(f"{verdict} target {workload:12} {power[workload]:8.3f} mW, at most {bound:g} mW")
+        if power[workload] > bound:
+            bad.append(f"target_{workload}")
     for note in notes:
         print(f"  {note}")
     if bad:
         fail(" ".join(bad))
+    print("power_ratio: PASS")
+
+
+def slack(arguments):
+    path = Path(arguments.report)
+    if not path.is_file():
+        fail(f"{path} is missing")
+    try:
+        figures = json.loads(path.read_text())["figures"]
+        setup_ns = float(figures["setup_slack_ns"])
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"no setup slack in {path} ({error})")
+    setup_ps = 1000.0 * setup_ns
+    verdict = "PASS" if setup_ps >= arguments.min_setup_ps else "FAIL"
+    print(f"{verdict} target setup slack {setup_ps:+.2f} ps at sign-off, at least {arguments.min_setup_ps:+g} ps")
+    print(f"FIGURE setup_target_slack_ps {setup_ps:.2f}")
+    if verdict == "FAIL":
+        fail("target_setup")
     print("power_ratio: PASS")
 
 
@@ -190,10 +222,14 @@ def main():
     step.add_argument("--out", required=True)
     step = commands.add_parser("judge")
     step.add_argument("--log", action="append", required=True)
+    step.add_argument("--target", action="append", help="WORKLOAD=MW, the most standard-cell power allowed")
+    step = commands.add_parser("slack")
+    step.add_argument("--report", required=True)
+    step.add_argument("--min-setup-ps", type=float, required=True)
     step = commands.add_parser("units")
     step.add_argument("--cells", required=True)
     arguments = parser.parse_args()
-    {"window": window, "pins": pins, "judge": judge, "units": units}[arguments.command](arguments)
+    {"window": window, "pins": pins, "judge": judge, "slack": slack, "units": units}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
