@@ -498,6 +498,10 @@ drc-windows-cases:
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py --die 30 20 --grid 3 2 $(BUILD)/drc_windows_cases/good \
 	  | grep -q '^windows drawn: 3 of 6$$'
 	! $(KLAYOUT_PYTHON) scripts/drc_windows.py --die 30 20 --grid 3 2 $(BUILD)/drc_windows_cases/twice
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --die 30 20 --grid 3 2 $(BUILD)/drc_windows_cases/edge \
+	  | grep -q '^windows drawn: 2 of 6$$'
+	! $(KLAYOUT_PYTHON) scripts/drc_windows.py --die 30 20 --grid 3 2 \
+	  $(BUILD)/drc_windows_cases/other_a $(BUILD)/drc_windows_cases/other_b
 
 # sizes and checksums of the hand-off views, for the run record
 .PHONY: handoff-list

@@ -4,18 +4,27 @@
 The sign-off DRC cuts the final GDS into windows on a square grid and runs
 the deck on a sample of them; each drawn window is left in the run's drc/
 folder as windowN.gds with the shapes near it. This script reads each
-window's layers (with the klayout module, $PYTHON_EXE), takes the middle of
-each layer whose extent is a window or less, and puts the median of those
-middles, each counted as often as its layer has shapes, in a cell of the
-die's grid (a window over an SRAM holds a few cells' shapes at its edge, and
-many of the grid's vias). It prints, for each run folder, how many cells it drew and how
+window's layers (with the klayout module, $PYTHON_EXE), leaves out each
+layer that runs across more than a window (a power stripe, the outline, a
+long wire that touches the window), and puts the window in the cell of the
+die's grid that holds the most of the other layers' extents, each cell taken
+with a margin of a quarter pitch, since the deck's windows carry the shapes
+that reach a little past their edges. A tie between two cells fails. A
+median of the layers' middles, weighted by their shapes, was tried first and
+put a window over an SRAM into its neighbour: there the cells' shapes fill a
+narrow strip at the window's edge and outnumber the few shapes over the
+macro; the middle of the layers' joined extents was tried next and failed on
+windows where one layer reaches far past one edge.
+It prints, for each run folder, how many cells it drew and how
 many of them no folder before it drew, and at the end how many distinct cells
 all the folders together drew. The markers are the sign-off run's to count
 (its drc note); a window without its lyrdb report, which the deck writes,
 fails here.
 
-It fails on a window whose cell it cannot find, and on two windows of one
-run in the same cell, since the sign-off command draws a window once.
+It fails on a window whose cell it cannot find, on two windows of one run
+in the same cell, since the sign-off command draws a window once, and
+where two runs' windows of the same shapes (each layer's shape count and
+extent) fall in different cells, or windows of different shapes in one cell.
 
 Usage:
   $PYTHON_EXE scripts/drc_windows.py --die 144.45 231.12 --grid 15 24 RUN_DIR...
@@ -28,16 +37,8 @@ import sys
 
 import klayout.db as db
 
-
-def weighted_median(values, weights):
-    pairs = sorted(zip(values, weights))
-    half = sum(weights) / 2.0
-    total = 0
-    for value, weight in pairs:
-        total += weight
-        if total >= half:
-            return value
-    return pairs[-1][0]
+# how far past its cell of the grid a window's shapes may reach, in pitches
+MARGIN = 0.25
 
 
 def window_cell(path, pitch_x, pitch_y, cols, rows):
@@ -47,24 +48,35 @@ def window_cell(path, pitch_x, pitch_y, cols, rows):
     if len(tops) != 1:
         raise ValueError(f"{path}: {len(tops)} top cells")
     top = tops[0]
-    xs, ys, weights = [], [], []
+    boxes = []
+    content = []
     limit = 1.6 * max(pitch_x, pitch_y)
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
+        content.append((str(layout.get_info(index)), region.count(), str(box)))
         if box.width() <= limit and box.height() <= limit:
-            xs.append(box.center().x)
-            ys.append(box.center().y)
-            weights.append(region.count())
-    if len(xs) < 3:
-        raise ValueError(f"{path}: only {len(xs)} layers of a window's extent")
-    x, y = weighted_median(xs, weights), weighted_median(ys, weights)
-    col, row = int(x // pitch_x), int(y // pitch_y)
-    if not (0 <= col < cols and 0 <= row < rows):
-        raise ValueError(f"{path}: middle ({x:.2f}, {y:.2f}) lies off the die")
-    return col, row
+            boxes.append(box)
+    if len(boxes) < 3:
+        raise ValueError(f"{path}: only {len(boxes)} layers of a window's extent")
+    margin_x, margin_y = MARGIN * pitch_x, MARGIN * pitch_y
+    scores = {}
+    for col in range(cols):
+        for row in range(rows):
+            cell = db.DBox(col * pitch_x - margin_x, row * pitch_y - margin_y,
+                           (col + 1) * pitch_x + margin_x, (row + 1) * pitch_y + margin_y)
+            held = sum(1 for box in boxes if cell.contains(box.p1) and cell.contains(box.p2))
+            if held:
+                scores[(col, row)] = held
+    ranked = sorted(scores.items(), key=lambda item: -item[1])
+    if not ranked or ranked[0][1] < 3:
+        raise ValueError(f"{path}: no cell holds three of its {len(boxes)} layers")
+    if len(ranked) > 1 and ranked[1][1] == ranked[0][1]:
+        raise ValueError(f"{path}: cells {ranked[0][0]} and {ranked[1][0]} hold "
+                         f"{ranked[0][1]} of its {len(boxes)} layers each")
+    return ranked[0][0], tuple(sorted(content))
 
 
 def main():
@@ -77,6 +89,9 @@ def main():
     pitch_x, pitch_y = args.die[0] / cols, args.die[1] / rows
     seen = set()
     failed = False
+    # a window drawn by two runs holds the same shapes: each content in one
+    # cell, and each cell with one content
+    cell_of, content_of = {}, {}
     for run in args.runs:
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")),
                        key=lambda p: int(re.sub(r"\D", "", os.path.basename(p))))
@@ -87,11 +102,19 @@ def main():
         cells = {}
         for path in files:
             try:
-                cell = window_cell(path, pitch_x, pitch_y, cols, rows)
+                cell, content = window_cell(path, pitch_x, pitch_y, cols, rows)
             except ValueError as error:
                 print(error, file=sys.stderr)
                 failed = True
                 continue
+            if cell_of.setdefault(content, (cell, path))[0] != cell:
+                print(f"{path}: in cell {cell}, with the shapes of {cell_of[content][1]} "
+                      f"in cell {cell_of[content][0]}", file=sys.stderr)
+                failed = True
+            if content_of.setdefault(cell, (content, path))[0] != content:
+                print(f"{path}: in cell {cell} with {content_of[cell][1]}, whose shapes differ",
+                      file=sys.stderr)
+                failed = True
             if cell in cells:
                 print(f"{path}: same cell {cell} as {cells[cell]}", file=sys.stderr)
                 failed = True
