@@ -718,8 +718,9 @@ interface document unless it says so.
   gates, which toggles in every cycle. In release 1.0 it read from 13.3% to
   15.6% of full load with different cells in the tree. The unit gates of
   release 1.1 took it to about 7%, but they cost clock power at full load,
-  and the sustained figure of the 1.1 candidate is only 0.12 mW under the
-  release's target of no rise.
+  and the sustained figure of release 1.1 (31.479 mW by ``make power-ir``
+  on the release layout) is only 0.12 mW under the release's target of no
+  rise.
 - A unit gate enable stuck at 1, or a term that opens it more often than
   needed, changes nothing at the ports. The equivalence with release 1.0
   rejects a missing term, but only the power check shows a gate that never

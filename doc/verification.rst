@@ -451,8 +451,10 @@ The unit clock gates of release 1.1 add survivors of their own, since a
 gate that opens more often than it needs to changes nothing at the ports,
 and most idle terms only matter in states that the bench does not reach.
 The mutant check on the unit gate RTL (``make signoff-ci``) left these two
-besides 19 and 109. An enable stuck at 1 would show in the idle power check
-alone.
+besides 19 and 109, and so did the release 1.1 sign-off (``make signoff`` on
+a clean clone of the release layout's commit: survivors 19, 25, 93 and 109;
+1.0's survivor 29 is not among them, and its weakness stands as above). An
+enable stuck at 1 would show in the idle power check alone.
 
 .. list-table::
    :header-rows: 1

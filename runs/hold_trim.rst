@@ -304,7 +304,9 @@ sized 949 hold buffers down and took 262 out. ``make port-slack`` read the
 core-port endpoints from ``signoff run --only slack,electrical`` on that
 layout (both groups passed, setup +24.0 ps at SS and hold +4.4 ps at FF over
 the whole design). The same script on the release 1.0 sign-off gives the
-first column. Func and shift read the same hold.
+first column. Func and shift read the same hold. The release 1.1 layout is
+byte for byte this candidate's, and ``make port-slack`` on the timing of its
+``make signoff`` run gave the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,13 @@ release's. The power scripts and workloads are those of release 1.0
 (unchanged since 13479f3), so the 1.0 figures beside them, from
 ``make power-ir`` in a clean clone of 13479f3, need no new measurement.
 
+The machine of that run was replaced before release 1.1's ``--release`` run
+ended. On the new machine ``make power-ir`` ran again in the clean clone of
+the release commit acee2a0, on the layout that ``make layout`` rebuilt there
+for the release run (its netlists and extracted parasitics equal the first
+build's, by the hand-off record), and its summary table, with every figure
+of it, is the one below.
+
 The target runs each bench workload (``sustained``, ``idle``,
 ``single_core``) on the RTL to find its power window, then on the final
 netlist from random register values to record that window's activity. One

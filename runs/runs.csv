@@ -63,5 +63,6 @@ unit_gates_wp1_margin12,37dfaae,final,12.0,0.0,5.2,0,0,,"as unit_gates_wp1 with 
 pins_1_0,8c17aff,final,7.3,0.0,6.0,0,0,,"every signal pin at release 1.0's place (the unit gate netlist had moved 1,306 pins); own checks: idle 2.255, single core 5.154 (16.5%), sustained 31.267 mW; port registers of the core ports 42.9 ps after the mean at SS (limit 40)"
 pins_cones,2288d4e,final,8.1,0.0,5.9,0,0,,"as pins_1_0 with the constant cones' cells below x1 taken to x2; own checks: idle 2.319, single core 5.240, sustained 31.483 mW; core port registers 45.7 ps after the mean at SS (limit 40): capture gates of cores 2 and 3 moved up twice onto a net near the root"
 pins_late20,2288d4e+late limit 20 (not kept),final,2.2,0.0,6.5,0,0,,"capture gate late limit back at 20 ps: setup lost on the watchpoint compares"
-pins_one_move,4b23c47,final,10.7,0.0,5.1,0,0,,"one move up at most for a late capture gate; own checks all pass: idle 2.304 mW (7.3%), single core 5.214 mW (16.6%), sustained 31.480 mW, port registers within 23.5/23.0/5.8 ps at SS, TT clock slew 44.9 ps, SLVT 5.9%, utilization 52.2/62.2%"
+pins_one_move,4b23c47,final,10.7,0.0,5.1,1,0,,"(overflow corrected from 0: the final global-routing report has one M3 gcell edge one track over the adjusted capacity, with free tracks) one move up at most for a late capture gate; own checks all pass: idle 2.304 mW (7.3%), single core 5.214 mW (16.6%), sustained 31.480 mW, port registers within 23.5/23.0/5.8 ps at SS, TT clock slew 44.9 ps, SLVT 5.9%, utilization 52.2/62.2%"
 signoff_f70ae4a,f70ae4a,final,12.0,0.0,5.2,0,0,,"make signoff on a clean clone of the unit gate merge (pins moved by the io placer, not a release layout): layout byte for byte that of unit_gates_wp1_margin12; lock, size, design, placement, structure, bench, grid, macros, coverage, crossings, equiv, rtl, lvs, parasitics, slack, corners, drc, mutants, power, gatesim, routing, ir pass; electrical fails on 3 pins of the scan_mode cone (0.64 ns); the clocks and constraint audits had not ended when the work was landed"
+release_1_1,71eea60,final,10.7,0.0,5.1,1,0,17368,"make signoff on a clean clone of 71eea60 (RTL, constraints and flow of 4b23c47; layout byte for byte that of pins_one_move): SIGNOFF PASS, sign-off setup +24.03 ps at SS, hold +4.41 ps at FF; make power-ir: idle 2.304 mW (7.3%), single core 5.214 mW (16.6%), sustained 31.479 mW; IR 1.36/1.59% at 1.25x; port registers within 23.5/18.6/16.9 ps; one M3 gcell edge one track over the adjusted capacity at global routing, 0 router violations"

@@ -22,7 +22,7 @@ trace encoder's enable (the loss of review row 3) the same target failed and
 named the encoder's history registers. Proofs of the new netlist straight
 against the 1.0 RTL gave no verdict in any of three modes, because the
 reference read from that RTL names its registers apart from the new netlist.
-The tool's lines are in ``tools/logs/eqcheck_release.txt``. CI and ``make
+The equivalence checker's lines are among the log excerpts in tools/. CI and ``make
 signoff`` run the target.
 
 The proof holds ``scan_en`` and ``scan_mode`` low, reads the gate's latch as
@@ -290,4 +290,6 @@ ps short (``unit_gates_direct``), and 35 ps with the free leaves delayed as
 well (``unit_gates_direct_leaves``). With the pins at 1.0's places the
 placement is shorter where the ports are, and the candidate reads 31.480
 mW, under the target of 31.6 mW by 0.12 mW. That margin is small, so the
-release's own power run decides it.
+release's own power run decided it: ``make power-ir`` on the release layout,
+which is byte for byte this candidate's, read 31.479 mW (the power and IR
+record).

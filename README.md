@@ -23,89 +23,114 @@ repository carries no tags, so this table is the record.
 
 | release | commit | sign-off run | record |
 |---|---|---|---|
-| 1.0 | 13479f3 | `make signoff`, then `signoff run signoff/gabbro_trc.toml --release`, both `SIGNOFF PASS` | [runs/signoff.rst](runs/signoff.rst), [runs/signoff.csv](runs/signoff.csv) |
-| 1.1 | not released yet | candidate layout of 4b23c47 (unit clock gates), not yet signed off from a clean clone | [runs/unit_gates.rst](runs/unit_gates.rst), [runs/power_groups.rst](runs/power_groups.rst) |
+| 1.0 | 13479f3 | `make signoff`, then `signoff run signoff/gabbro_trc.toml --release`, both `SIGNOFF PASS` | [runs/signoff.rst](runs/signoff.rst) (Release 1.0), runs/signoff.csv as of 13479f3 |
+| 1.1 | acee2a0 | `make signoff` on a clean clone of 71eea60, whose record acee2a0 commits, then `--release` on acee2a0: both `SIGNOFF PASS` (28 and 29 groups passed) | [runs/signoff.rst](runs/signoff.rst) (Release 1.1), [runs/signoff.csv](runs/signoff.csv), [runs/power_ir.rst](runs/power_ir.rst) |
 
 ## Status
 
-Release 1.1 lowers standby power with a clock gate at the root of each
-event queue, encoder, packer, FIFO and the arbiter (41 unit gates, the plan's
-Clock gating section), trims the hold buffers on the core input ports in the
-ECO stage ([runs/hold_trim.rst](runs/hold_trim.rst)), and keeps every pin of
-release 1.0. Its candidate is the layout of 4b23c47, built in a work tree
-with that commit's flow; it is **not signed off yet**. The function is that of
-1.0: the locked bench passes every run on the new RTL, and the synthesized
-netlist is proved equal to 1.0's netlist register by register with clock
-gates read as enables (`make equivalence-release`, run by CI and `make
-signoff`). Figures of the candidate, from the project's own checks on its
-final layout ([runs/unit_gates.rst](runs/unit_gates.rst)):
+Release 1.1 is commit acee2a0, and it is **signed off**: `make signoff` on
+a clean clone of 71eea60 ended in `SIGNOFF PASS` (28 groups passed) with
+every own check passing, acee2a0 adds only the `runs/signoff.csv` that it
+wrote, and `signoff run signoff/gabbro_trc.toml --release` on a clean clone
+of acee2a0 ended in `SIGNOFF PASS` (29 groups passed, its record group
+finding every figure equal to those of `make signoff`). The machine was
+replaced between the two runs, so `make layout` rebuilt the layout in the
+acee2a0 clone for the release run; `make power-ir`, `make handoff`, `make
+handoff-check` and `make lef-pins` ran again on it and gave the same figures
+and views, the GDS's checksum aside ([runs/handoff.rst](runs/handoff.rst)).
+The four targets of release 1.1 are met on the release layout. The check that judges them
+(`make setup-target` and the targets of the power ratio check) came in
+27deb05, after the release commit, and was run on the release clone's
+layout and `--release` report. CI (`.ci/run`) passed with an empty HOME on
+a clean clone of 27deb05 ([runs/signoff.rst](runs/signoff.rst), Continuous
+integration). Open: global routing leaves one M3 gcell
+edge one track over its adjusted capacity (row below); the DRC deck has
+drawn 329 of the die's 360 windows, in the release run and 15 further
+seeds, with no judged violation, and 31 are unchecked; mutants 19, 25, 93
+and 109 survive and wait for the bench to be opened ([doc/verification.rst](doc/verification.rst)).
 
-| figure | 1.0 | 1.1 target | 1.1 candidate (4b23c47) | state |
+Release 1.1 changes from 1.0, with the function unchanged:
+
+- 41 unit clock gates at the roots of the event queues, encoders, message
+  controls, packers, FIFO logic and the arbiter (the plan's Clock gating
+  section, and its review in [doc/design_review.rst](doc/design_review.rst)).
+  The free trace clock tree now reaches 139 gates and 151 flops instead of
+  412 and 434 ([runs/power_groups.rst](runs/power_groups.rst)).
+- The ECO stage trims the hold buffers on the core input ports after its
+  repair rounds ([runs/hold_trim.rst](runs/hold_trim.rst)): 6,984 hold
+  buffers instead of 11,249.
+- The clock tree stage delays early free leaves to the mean, keeps capture
+  gates within 10 ps late with one move up at most, puts one buffer ahead of
+  the watchpoint gates and repairs setup to a 12 ps margin
+  ([runs/unit_gates.rst](runs/unit_gates.rst)).
+- The floorplan takes every signal pin's box from 1.0's floorplan
+  (`flow/pins.tcl`, `make pin-boxes`); `make lef-pins` finds the 1.1 abstract's
+  outline and 1,414 pins equal to 1.0's.
+- The clock insertion delays moved (trace_clk 8.1 ps later at SS, reg_clk
+  73.2 ps earlier): the integration notes give both releases' arrivals.
+- `make equivalence-release` proves the synthesized netlist equal to 1.0's,
+  register by register with clock gates as enables; CI and `make signoff`
+  run it.
+
+The four targets of release 1.1, measured on the release layout (power by
+`make power-ir` at TT, as for 1.0):
+
+| figure | 1.0 | 1.1 target | 1.1 | state |
 |---|---|---|---|---|
-| idle, standard cells | 4.365 mW | at most 3.0 mW | 2.304 mW (7.3% of full load) | met by the own check, to be confirmed by the release run |
-| single core, standard cells | 6.954 mW | at most 5.5 mW | 5.214 mW (16.6%) | met by the own check, to be confirmed |
-| sustained, standard cells | 31.595 mW | at most 31.6 mW | 31.480 mW | met by the own check, by 0.12 mW; to be confirmed |
-| setup slack at SS, sign-off | +6.48 ps | at least +6.5 ps | +24.0 ps (hold +4.4 ps at FF) by `signoff run --only slack,electrical` on the candidate layout, both groups passing; flow +10.7 ps | met by the sign-off subset, to be confirmed by the release run |
-| pins and outline | release 1.0's | unchanged | every signal pin takes 1.0's box in the floorplan; the LEF comparison runs on the release's hand-off | open until the release's `make handoff` |
+| idle, standard cells | 4.365 mW | at most 3.0 mW | 2.304 mW (7.3% of full load) | met |
+| single core, standard cells | 6.954 mW | at most 5.5 mW | 5.214 mW (16.6%) | met |
+| sustained, standard cells | 31.595 mW | at most 31.6 mW | 31.479 mW | met, by 0.12 mW |
+| setup slack at SS, sign-off | +6.48 ps | at least +6.5 ps | +24.03 ps (hold +4.41 ps at FF; 1.0: +7.20) | met |
+| pins and outline | release 1.0's | unchanged | 0 differences in 1,414 pins and the size | met |
 
-Every other own check passes on the candidate: port registers within 23.5
-ps of the mean at SS, clock slew 44.9 ps at TT, SLVT 5.9%, scan shift, the
-four-state reset check and IR drop. The whole sign-off ran on a clean clone
-of the unit gate merge f70ae4a, whose io placer had moved 1,306 pins:
-it passed every sign-off group that had ended when this work was landed
-(lock, size, design, placement, structure, bench, grid, macros, coverage,
-crossings, equiv, rtl, lvs, parasitics, slack, corners, drc, mutants, power,
-gatesim, routing and ir), and failed electrical on three pins of the
-scan_mode cone, which 2288d4e fixed; the timing audits behind clocks and the
-constraint checks had not ended ([runs/signoff.rst](runs/signoff.rst)). Open for release 1.1: `make signoff` and `--release` on a clean
-clone of the release commit, `make power-ir`, `make handoff`, `make
-handoff-check` and `make lef-pins` against 1.0's abstract, and further DRC
-seeds on that layout.
+Every figure below is from the clean clone of the release 1.1 layout
+(71eea60, whose record acee2a0 commits), with release 1.0's (13479f3) in
+brackets where it differs. Figures that rest on the SRAM's typical-only
+timing view (paths through the SRAMs) or on its Liberty power (the sign-off
+power and IR figures) are estimates.
 
-Release 1.0 is commit 13479f3, and it is **signed off**. In
-a clean clone of that commit, `make signoff` ended in `SIGNOFF PASS` for
-`gabbro_trc` (28 groups passed, 6 not applicable) with every own check
-passing on the same layout, and `signoff run signoff/gabbro_trc.toml
---release` then ended in `SIGNOFF PASS` (29 groups passed, 5 not
-applicable; its record check found every main figure within 2% of
-runs/signoff.csv). The pending list is empty. CI (`.ci/run`) passed on a
-clean clone of 13479f3 with an empty HOME. Both runs' lines are in [runs/signoff.rst](runs/signoff.rst), the figures in
-[runs/signoff.csv](runs/signoff.csv), and the closure that led to them in
-[runs/closure.rst](runs/closure.rst). The RTL, constraints and flow of
-13479f3 are those of 6df078f, whose clean clone was signed off first with
-the same netlist, layout and figures. Every figure below is from the clean
-clone of 13479f3 (release 1.0).
-
-Figures that rest on the SRAM's typical-only timing view (paths through the
-SRAMs) or on its Liberty power (the sign-off power and IR figures) are
-estimates.
-
-| target | specification | measured | run, commit | state |
+| target | specification | measured, 1.1 (1.0) | run | state |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed, 6 not applicable; pending list empty | `make signoff`, clean clone of 1.0 (13479f3) | met |
-| size | about 50,000 cells; `WATCHPOINTS` 2 to 6, nearest 50,000; planned size corrected to 81,124 cells at `WATCHPOINTS` = 2 | 81,124 cells, 80,847 of them logic, 29,522 registers; 16,916.0 um2 with the ten SRAMs at 2,751.9 um2 of Liberty area | synthesis in `make signoff`, 1.0; `make size-budget` gives the table by unit in [doc/plan.rst](doc/plan.rst) | measured size against the corrected plan: as planned, 1.6 times the first estimate |
-| outline | die area 33,300 to 33,400 um2 (the RTL freeze's) | 144.45 x 231.12 um, 33,385.3 um2; utilization 52.4% at the floorplan, 62.9% final | sign-off `goals`, own check, 1.0 | met |
-| trace clock | 0.8 ns at SS, 24 ps uncertainty, 5% OCV, hold at FF, both modes | sign-off: setup +6.48 ps (func, SS), hold +7.20 ps (FF), 36 of 36 items; flow: setup +10.3 ps, hold +6.0 ps | sign-off `slack`, 1.0 | met |
-| electrical | slew, capacitance, fanout, port buffers | 13 of 13 items pass | sign-off `electrical`, 1.0 | met |
-| clock tree | clock slew at most 60 ps at TT; port registers within 40 ps of the mean | slew 39.2 ps (sign-off), 45.3 ps (own check, worst edge); port registers within 33.7 ps at SS, 26.3 at TT, 22.5 at FF | sign-off `clocks` 16 of 16, own port skew check, 1.0 | met |
-| throughput | 40 Gb/s | 40.00 Gb/s, a word every cycle | bench `test=sustained`, sign-off, 1.0 | met |
-| stall latency | within 6 cycles | 2 cycles after the crossing bundle | bench `test=stall`, sign-off, 1.0 | met |
-| bench, coverage, mutants | every run passes; 90% of lines and branches; mutant bars | 16 of 16 bench items; 99.5% of lines, 99.0% of branches; 93.3% of mutants and 95.0% of control mutants caught | sign-off, 1.0 | met |
-| gate simulation | every run from random and all-ones starts, on the synthesized and the final netlist | 24 of 24 items | sign-off `gatesim`, 1.0 | met |
-| equivalence, RTL, structure, crossings, LVS, DRC, routing, placement, grid, macros, parasitics, corners, constraints, exceptions | sign-off | pass (LVS traces metal to the cells' pins; the SRAMs are black boxes); router and DRC violations 0 | sign-off, 1.0 | met |
-| global routing | no overflow before detailed routing | 0 overflowed gcell edges | `make layout` in `make signoff`, 1.0 | met |
-| static IR drop | 3% at 1.25 times each workload, SRAMs at 2.5 mW active and 0.1 mW idle; sign-off at 2.4% | own check: VDD 1.26%, VSS 1.59% at 1.25 times full load; sign-off: 0.74% (5.16 mV) with the SRAMs at their Liberty power | own check, `make power-ir` and sign-off `ir`, 1.0 | met |
-| idle power | at most 15% of full load | 13.8% (4.365 of 31.595 mW) | own check and `make power-ir`, 1.0 | met |
-| partial-load power | at most 35% of full load | 22.0% (6.954 mW) | own check and `make power-ir`, 1.0 | met |
-| SLVT share | at most 25% | 3.7% of 102,477 cells | own check, 1.0 | met |
-| scan shift, reset check | own checks | 16 of 16 chains shift; no unknown control output after reset | own checks, 1.0 | met |
-| hand-off views | GDS, netlists, LEF abstract, Liberty at SS, TT and FF in both modes, SPEF, SDC | all built and read back ([runs/handoff.rst](runs/handoff.rst)) | `make handoff`, `make handoff-check`, clean clone of 1.0 (13479f3) | met |
-| release | `--release` run | `SIGNOFF PASS`, 29 passed, 5 not applicable | `signoff run --release` after `make signoff`, clean clone of 13479f3 | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed, 6 not applicable; pending list empty | `make signoff` | met |
+| size | about 50,000 cells; `WATCHPOINTS` 2 to 6, nearest 50,000; planned size corrected to 81,124 cells at `WATCHPOINTS` = 2 | 80,293 cells (81,124), 80,127 of them logic, 29,522 registers; 98,426 placed cells (102,477) | synthesis in `make signoff`, sign-off `size`; `make size-budget` gives the table by unit in [doc/plan.rst](doc/plan.rst) | as planned, 1.6 times the first estimate |
+| outline | die area 33,300 to 33,400 um2 (the RTL freeze's) | 144.45 x 231.12 um, 33,385.3 um2; utilization 52.2% at the floorplan (52.4%), 62.2% final (62.9%) | sign-off `goals`, own check | met |
+| trace clock | 0.8 ns at SS, 24 ps uncertainty, 5% OCV, hold at FF, both modes | sign-off: setup +24.03 ps (+6.48) at SS, hold +4.41 ps (+7.20) at FF, 36 of 36 items; flow: setup +10.7 ps, hold +5.1 ps | sign-off `slack` | met |
+| electrical | slew, capacitance, fanout, port buffers | 13 of 13 items pass | sign-off `electrical` | met |
+| clock tree | clock slew at most 60 ps at TT; port registers within 40 ps of the mean | slew 39.8 ps (39.2) by sign-off, 44.9 ps (45.3) by the own check's worst edge; port registers within 23.5 ps (33.7) at SS, 18.6 (26.3) at TT, 16.9 (22.5) at FF | sign-off `clocks` 16 of 16, own port skew check | met |
+| throughput | 40 Gb/s | 40.00 Gb/s, a word every cycle | bench `test=sustained`, sign-off | met |
+| stall latency | within 6 cycles | 2 cycles after the crossing bundle | bench `test=stall`, sign-off | met |
+| bench, coverage, mutants | every run passes; 90% of lines and branches; mutant bars | 16 of 16 bench items; 99.5% of lines, 99.0% of branches; 93.3% of mutants and 90.0% (95.0%) of control mutants caught | sign-off | met |
+| gate simulation | every run from random and all-ones starts, on the synthesized and the final netlist | 24 of 24 items | sign-off `gatesim` | met |
+| equivalence, RTL, structure, crossings, LVS, DRC, routing, placement, grid, macros, parasitics, corners, constraints, exceptions | sign-off | pass (LVS traces metal to the cells' pins; the SRAMs are black boxes); router and DRC violations 0 | sign-off | met |
+| function against 1.0 | unchanged | the synthesized netlist equals 1.0's, register by register | `make equivalence-release` in `make signoff` | met |
+| global routing | no overflow before detailed routing | one M3 gcell edge one track over the adjusted capacity, with free tracks (0 in 1.0); detailed routing ended with 0 violations | `make layout` in `make signoff` | not met as written: one edge |
+| static IR drop | 3% at 1.25 times each workload, SRAMs at 2.5 mW active and 0.1 mW idle; sign-off at 2.4% | own check: VDD 1.36% (1.26%), VSS 1.59% (1.59%) at 1.25 times full load; sign-off: 0.88% (0.74%), 6.13 mV, with the SRAMs at their Liberty power | own check, `make power-ir` and sign-off `ir` | met |
+| idle power | at most 15% of full load | 7.3% (13.8%), 2.304 of 31.479 mW | own check and `make power-ir` | met |
+| partial-load power | at most 35% of full load | 16.6% (22.0%), 5.214 mW | own check and `make power-ir` | met |
+| SLVT share | at most 25% | 5.9% (3.7%) of 98,426 cells | own check | met |
+| scan shift, reset check | own checks | 16 of 16 chains shift, 29,522 flops; no unknown control output after reset | own checks | met |
+| hand-off views | GDS, netlists, LEF abstract, Liberty at SS, TT and FF in both modes, SPEF, SDC | all built and read back ([runs/handoff.rst](runs/handoff.rst)) | `make handoff`, `make handoff-check`, `make lef-pins` in the release clone, on both machines | met |
+| release | `--release` run | `SIGNOFF PASS`, 29 passed, 5 not applicable; its record group finds every figure within 2% of (equal to) those of `make signoff` | `signoff run --release` on a clean clone of acee2a0, on the layout that `make layout` rebuilt there (runs/signoff.rst, Release run) | met |
 
-Power and IR drop of the three workloads, with the voltage maps, are in
-[runs/power_ir.rst](runs/power_ir.rst). Known weaknesses of the design are
-listed at the end of [doc/plan.rst](doc/plan.rst), and the gaps of the bench
-in [doc/verification.rst](doc/verification.rst).
+The sign-off's DRC draws 72 of the die's 360 windows a run; further seeds on
+the release layout (seeds 1 to 15) brought the windows checked to 329 of 360, with no
+judged violation ([runs/signoff.rst](runs/signoff.rst), DRC on further windows).
+Power and IR drop of the three workloads, before and after, with the voltage
+maps, are in [runs/power_ir.rst](runs/power_ir.rst). Known weaknesses of the
+design are listed at the end of [doc/plan.rst](doc/plan.rst), and the gaps
+of the bench, with the surviving mutants, in
+[doc/verification.rst](doc/verification.rst).
+
+Release 1.0 is commit 13479f3, and it is **signed off**: in a clean clone of
+that commit `make signoff` and then `signoff run signoff/gabbro_trc.toml
+--release` ended in `SIGNOFF PASS` (28 and 29 groups passed), with every own
+check passing and CI green. Its lines and figures are in
+[runs/signoff.rst](runs/signoff.rst) (Release 1.0) and the closure that led
+to them in [runs/closure.rst](runs/closure.rst). Its commit is unchanged, so
+a clean clone of 13479f3 runs its own `make signoff` as before; that whole
+rebuild was not repeated for 1.1, but `make equivalence-release`, in CI and
+`make signoff`, synthesizes 13479f3's RTL again each time and gets 1.0's
+netlist (81,124 cells).
 
 ### Changes after the RTL freeze
 
@@ -141,9 +166,16 @@ of the placed netlist with the RTL and of the synthesized netlist with
 release 1.0's, the early sign-off of the placed layout and the cases of the
 project's small scripts. `.ci/run` installs what it needs and calls it. `make own-checks` runs
 the project's own checks (scan shift, four-state reset, Vt share, port skew,
-power ratios, IR drop); `make signoff` builds the layout, runs the whole
-sign-off with `--record` and then the own checks. `make handoff` writes the
+power ratios with release 1.1's power targets, IR drop); `make signoff`
+builds the layout, runs the whole sign-off with `--record`, holds its setup
+slack to release 1.1's target (`make setup-target`) and then runs the own
+checks and `make equivalence-release`. `make handoff` writes the
 hand-off views of the final layout and `make handoff-check` reads them back
 ([runs/handoff.rst](runs/handoff.rst)); `make power-ir` reports power and IR
 drop of the three workloads on the final layout
-([runs/power_ir.rst](runs/power_ir.rst)).
+([runs/power_ir.rst](runs/power_ir.rst)). `make lef-pins LEF_BEFORE=<abstract>` compares
+the hand-off abstract's outline and pins with an earlier release's, `make
+power-groups` splits the cell power by clock group, `make port-slack` reads
+the core-port endpoints' slack from a sign-off run, and `make drc-windows
+DRC_RUNS=<folders>` counts the DRC windows that sign-off runs with `--only
+drc --seed N` drew.
