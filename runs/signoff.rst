@@ -327,6 +327,10 @@ the target check after it) with an empty HOME and only the system's PATH
 after 1,162 s (19.4 minutes), with the equivalence of the synthesized netlist
 and release 1.0's last (verdict equivalent). The sign-off command found
 no lock beside that clone and reported ``lock`` as not applicable there.
+The same command on a clean clone of d8c19fc (the new DRC window count, with
+its cases, and these records), on an otherwise idle machine, ended with exit
+status 0 after 872 s (14.5 minutes); the commit after it changes only the
+README and this record.
 
 Work before the release
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -42,8 +42,8 @@ The four targets of release 1.1 are met on the release layout. The check that ju
 (`make setup-target` and the targets of the power ratio check) came in
 27deb05, after the release commit, and was run on the release clone's
 layout and `--release` report. CI (`.ci/run`) passed with an empty HOME on
-a clean clone of 27deb05 ([runs/signoff.rst](runs/signoff.rst), Continuous
-integration). Open: global routing leaves one M3 gcell
+clean clones of 27deb05 and d8c19fc ([runs/signoff.rst](runs/signoff.rst),
+Continuous integration). Open: global routing leaves one M3 gcell
 edge one track over its adjusted capacity (row below); the DRC deck has
 drawn 329 of the die's 360 windows, in the release run and 15 further
 seeds, with no judged violation, and 31 are unchecked; mutants 19, 25, 93
@@ -130,7 +130,10 @@ to them in [runs/closure.rst](runs/closure.rst). Its commit is unchanged, so
 a clean clone of 13479f3 runs its own `make signoff` as before; that whole
 rebuild was not repeated for 1.1, but `make equivalence-release`, in CI and
 `make signoff`, synthesizes 13479f3's RTL again each time and gets 1.0's
-netlist (81,124 cells).
+netlist (81,124 cells), and on the machine that ran 1.1's `--release`, `make
+layout` and the functional slow views of a clean clone of 13479f3 gave the
+netlist, abstract and Liberty of 1.0's hand-off record, byte for byte
+([runs/handoff.rst](runs/handoff.rst)).
 
 ### Changes after the RTL freeze
 
