@@ -252,17 +252,106 @@ signoff-ci: $(BUILD)/pdn/$(TOP).odb
 FINAL_CHECK_VARS := CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DB=$(BUILD)/final/$(TOP).odb \
   CHECK_DEF=$(BUILD)/final/$(TOP).def CLOCK_TREE_DB=$(BUILD)/final/$(TOP).odb
 
-signoff: layout
+# Release 1.1's layout and sign-off first, then the stall count ECO on its
+# final database, with its own configuration and own checks.
+signoff: layout stall-eco
 	signoff run $(SIGNOFF_CONFIG) --record
 	$(MAKE) setup-target
 	$(MAKE) -k own-checks $(FINAL_CHECK_VARS)
 	$(MAKE) equivalence-release
+	signoff run $(STALL_ECO_CONFIG) --record
+	$(MAKE) setup-target SIGNOFF_REPORT=$(STALL_ECO_REPORT)
+	$(MAKE) -k own-checks $(STALL_ECO_CHECK_VARS)
+
+# ---------------------------------------------------------------------------
+# Stall count ECO (release 1.2) on release 1.1's final database. The patch
+# in eco/ changes a copy of the RTL, model and bench. Synthesis of that copy
+# is the reference that sign-off proves the ECO's netlist against, and the
+# ECO stage (flow/stall_eco.tcl) puts the few gates of the change into the
+# routed layout by hand, leaving 1.1's sources and database as they are.
+STALL_ECO_PATCH := eco/stall_count.patch
+STALL_ECO_DIR := $(BUILD)/stall_eco
+STALL_ECO_SOURCE := $(STALL_ECO_DIR)/source
+STALL_ECO_RTL := $(addprefix $(STALL_ECO_SOURCE)/,$(RTL))
+STALL_ECO_TB_FILES := $(STALL_ECO_RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) \
+  $(addprefix $(STALL_ECO_SOURCE)/,$(wildcard model/*.sv) $(wildcard tb/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard tb/*.sv)))
+STALL_ECO_NETLIST := $(STALL_ECO_DIR)/syn/$(TOP).v
+STALL_ECO_DB := $(STALL_ECO_DIR)/final/$(TOP).odb
+STALL_ECO_VIEWS := $(addprefix $(STALL_ECO_DIR)/final/$(TOP).,def gds v)
+STALL_ECO_CONFIG := signoff/$(TOP)_eco.toml
+STALL_ECO_REPORT := $(BUILD)/signoff/$(TOP)_eco/report.json
+STALL_ECO_CHECK_VARS := CHECK_NETLIST=$(STALL_ECO_DIR)/final/$(TOP).v CHECK_DB=$(STALL_ECO_DB) \
+  CHECK_DEF=$(STALL_ECO_DIR)/final/$(TOP).def CLOCK_TREE_DB=$(STALL_ECO_DB) \
+  CHECKS_DIR=$(STALL_ECO_DIR)/checks RTL="$(STALL_ECO_RTL)" TB_FILES="$(STALL_ECO_TB_FILES)"
+
+.PHONY: stall-eco-source stall-eco-synth stall-eco stall-eco-sim
+stall-eco-source: $(STALL_ECO_SOURCE)/patched
+stall-eco-synth: $(STALL_ECO_NETLIST)
+stall-eco: $(STALL_ECO_DB) $(STALL_ECO_VIEWS)
+
+# the patched copy, and the design description that points sign-off at it
+$(STALL_ECO_DIR)/source.sha: FORCE
+	$(call stamp,$(STALL_ECO_PATCH) $(RTL) $(wildcard model/*.sv) $(wildcard tb/*.sv) design.json scripts/eco_design.py)
+
+$(STALL_ECO_SOURCE)/patched: $(STALL_ECO_DIR)/source.sha
+	rm -rf $(STALL_ECO_SOURCE)
+	mkdir -p $(STALL_ECO_SOURCE)
+	cp -r rtl model tb design.json $(STALL_ECO_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(STALL_ECO_SOURCE) < $(STALL_ECO_PATCH)
+	python3 scripts/eco_design.py --design $(STALL_ECO_SOURCE)/design.json --source $(STALL_ECO_SOURCE) \
+	  --out $(STALL_ECO_DIR)/design.json
+	cp $< $@
+
+$(STALL_ECO_DIR)/syn/inputs.sha: FORCE $(STALL_ECO_SOURCE)/patched
+	$(call stamp,$(STALL_ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(MACRO_LIBS),\
+	  '$(shell $(SYNTH_TOOL) --version)' 'parameters $(SYNTH_PARAMETER_WORDS)' 'dont_use $(DONT_USE)' 'gate $(CLOCK_GATE_CELL)' 'slvt $(SLVT_MAX_PCT)')
+
+$(STALL_ECO_NETLIST): SYN_DIR := $(STALL_ECO_DIR)/syn
+$(STALL_ECO_NETLIST): RTL := $(STALL_ECO_RTL)
+$(STALL_ECO_NETLIST): $(STALL_ECO_DIR)/syn/inputs.sha
+	$(synthesize)
+
+$(eval $(call layout_stage,stall_eco,$(STALL_ECO_DB),$(FINAL_DB) $(SDC_FUNC) $(SDC_SHIFT)))
+$(STALL_ECO_DB): private THREADS := $(ROUTE_THREADS)
+
+$(STALL_ECO_VIEWS): $(STALL_ECO_DB)
+	test -s $@
+
+# the bench on the patched copy: make stall-eco-sim TEST=stall+stall_count
+stall-eco-sim: $(STALL_ECO_SOURCE)/patched
+	$(call simulate,$(STALL_ECO_TB_FILES),$(TB_TOP),$(SEED),+test=$(TEST) +seed=$(SEED))
+
+# power and IR drop of the ECO layout, with the patched copy's RTL and bench
+.PHONY: power-ir-eco
+power-ir-eco: $(STALL_ECO_SOURCE)/patched
+	$(MAKE) power-ir POWER_IR_LAYOUT=$(STALL_ECO_DIR)/final/$(TOP) POWER_IR_DIR=$(STALL_ECO_DIR)/power_ir \
+	  RTL="$(STALL_ECO_RTL)" TB_FILES="$(STALL_ECO_TB_FILES)"
+
+# Release 1.1's synthesized netlist against the patched RTL, run once for
+# the record: it must fail, and only at the stall flops of the four cores.
+# The RTL is swapped in a make of its own, so that it never reaches the
+# synthesis of release 1.1.
+.PHONY: stall-eco-against-base stall-eco-against-base-run
+stall-eco-against-base: $(STALL_ECO_SOURCE)/patched $(SYN_NETLIST)
+	$(MAKE) stall-eco-against-base-run RTL="$(STALL_ECO_RTL)"
+
+stall-eco-against-base-run: EQ_DIR := $(STALL_ECO_DIR)/against_base
+stall-eco-against-base-run: EQ_NETLIST := $(SYN_NETLIST)
+stall-eco-against-base-run:
+	rm -rf $(EQ_DIR)
+	$(prove_equivalence) > $(STALL_ECO_DIR)/against_base.log 2>&1 || echo "equivalence exit $$?" >> $(STALL_ECO_DIR)/against_base.log
+	tail -n 5 $(STALL_ECO_DIR)/against_base.log
+
+# the patch applied and the bench run on the copy, as CI runs them
+.PHONY: stall-eco-ci
+stall-eco-ci: $(STALL_ECO_SOURCE)/patched $(BUILD)/pdn/$(TOP).odb
+	signoff run $(STALL_ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_eco_ci
 
 # continuous integration
 .PHONY: ci ci-flow
 ci-flow: place_detail check-floorplan early equivalence
 
-ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases port-slack-cases drc-windows-cases setup-target-cases equivalence-release
+ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases port-slack-cases drc-windows-cases setup-target-cases equivalence-release stall-eco-ci
 
 # simulation of the testbench
 TB_FILES := $(RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) $(wildcard model/*.sv) \
@@ -400,18 +489,21 @@ $(addprefix ir-drop-,$(WORKLOADS)): ir-drop-%: activity-%
 # layout, for the hand-off: activity of the final netlist, one session a
 # workload, then the tables, the worst places, the full-load voltage maps
 # and the summary against the limits.
-POWER_IR_DIR := $(BUILD)/power_ir
+# POWER_IR_LAYOUT names another final layout (its .odb and .v), and
+# POWER_IR_DIR its folder: make power-ir-eco does so for the ECO layout.
+POWER_IR_DIR ?= $(BUILD)/power_ir
+POWER_IR_LAYOUT ?= $(BUILD)/final/$(TOP)
 POWER_IR_RUNS := $(addprefix power-ir-,$(WORKLOADS))
 
 .PHONY: power-ir $(POWER_IR_RUNS)
 power-ir: $(POWER_IR_RUNS)
-	python3 scripts/power_ir.py --dir $(POWER_IR_DIR) --netlist $(BUILD)/final/$(TOP).v \
+	python3 scripts/power_ir.py --dir $(POWER_IR_DIR) --netlist $(POWER_IR_LAYOUT).v \
 	  --workloads '$(WORKLOADS)' --maps $(POWER_IR_DIR)/maps
 
-$(POWER_IR_RUNS): CHECK_NETLIST := $(BUILD)/final/$(TOP).v
+$(POWER_IR_RUNS): CHECK_NETLIST := $(POWER_IR_LAYOUT).v
 $(POWER_IR_RUNS): POWER_DIR := $(POWER_IR_DIR)/activity
 $(POWER_IR_RUNS): power-ir-%: activity-%
-	WORKLOAD=$* ACTIVITY=$(abspath $(POWER_DIR)/$*.pins.saif) CHECK_DB=$(abspath $(FINAL_DB)) \
+	WORKLOAD=$* ACTIVITY=$(abspath $(POWER_DIR)/$*.pins.saif) CHECK_DB=$(abspath $(POWER_IR_LAYOUT).odb) \
 	POWER_IR_DIR=$(abspath $(POWER_IR_DIR)) \
 	$(call run_layout,power_ir,$(POWER_IR_DIR)/$*.log,scripts/power_ir.tcl)
 

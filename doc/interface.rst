@@ -707,14 +707,38 @@ Stall mode (core sources with their ``STALL_MODE`` bit set):
 
 - A message waits until the FIFO has room for it; nothing is dropped.
 - ``coreN_stall`` is the OR of the stall requests of core N's two sources.
-  A source counts ahead: let n be the number of bundles with events for it
+  A source counts ahead: let n be the number of bundles counted for it
   whose messages are not yet all counted in its fill level (those in its
   queue, in the two pipeline stages in front of it, and the one that its
   encoder is working on), and W the most words that one bundle can add (15
   for a program trace source, 5 for a data trace source, overrun and time
   messages included). The source requests a stall while its fill level plus
   n x W is at least T, and while its queue and the two stages hold three or
-  more such bundles. The bundle whose arrival first meets either condition
+  more such bundles.
+- In the first stage, where the bundle has just been taken from the pins,
+  a source counts the bundle only while its ``ENABLE`` bit is set. The data
+  trace source 2N + 1 counts every bundle with a valid load or store. The
+  program trace source 2N counts every bundle with a valid branch slot, and
+  a bundle that holds only a load or store only while a watchpoint of core
+  N is enabled with ``on_data`` set and with ``message`` set or a
+  ``pt_action`` of 2 (stop). Only such a watchpoint can give the program
+  trace an entry from a load or store; a start alone writes nothing until
+  the next branch. The watchpoints compare the bundle in the same cycle,
+  with the same ``WP_CTRL`` values, so a ``WP_CTRL`` write never makes a
+  bundle write an entry that was not counted. From the second stage on, a
+  source counts the entries that were written to its queue.
+- Every bundle with events for a source is counted, with one exception
+  below. Some bundles without events are counted too, which can only raise
+  the stall earlier: a branch bundle while the program trace waits for its
+  start watchpoint or stays stopped, and a load or store that such a
+  watchpoint compares but does not hit, or hits with the trace already
+  stopped. Release 1.1 counted every bundle with a valid load or store
+  toward the program trace source as well.
+- The exception is the bundle in the second stage when ``ENABLE`` is set.
+  It was not counted in the first stage, but it can write an entry. If it
+  is the crossing bundle, ``coreN_stall`` is high three cycles after it
+  instead of two. The queue still has room for its entry, since ``ENABLE``
+  cannot change again within the three cycles. The bundle whose arrival first meets either condition
   is the crossing bundle, and ``coreN_stall`` is high at the pin two cycles
   after it. Since n x W is at least what those bundles will write, the stall
   is high two cycles after any bundle at whose arrival the words of all the

@@ -19,7 +19,9 @@ It prints, for each run folder, how many cells it drew and how
 many of them no folder before it drew, and at the end how many distinct cells
 all the folders together drew. The markers are the sign-off run's to count
 (its drc note); a window without its lyrdb report, which the deck writes,
-fails here.
+fails here. With --need FILE (lines of "column row", as scripts/eco_windows.py
+writes them) it also fails while any of those cells is not drawn, and lists
+them.
 
 It fails on a window whose cell it cannot find, on two windows of one run
 in the same cell, since the sign-off command draws a window once, and
@@ -83,6 +85,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("W", "H"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLS", "ROWS"))
+    parser.add_argument("--need", help="cells that must be drawn, one 'column row' a line")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
     cols, rows = args.grid
@@ -128,6 +131,17 @@ def main():
         print(f"{run}: {len(cells)} windows, {len(new)} not drawn before, "
               f"{len(seen)} of {cols * rows} drawn so far")
     print(f"windows drawn: {len(seen)} of {cols * rows}")
+    if args.need:
+        with open(args.need) as handle:
+            needed = {tuple(int(word) for word in line.split()) for line in handle if line.strip()}
+        if not needed or any(len(cell) != 2 for cell in needed):
+            print(f"{args.need}: no cells, or a line that is not 'column row'", file=sys.stderr)
+            return 1
+        missing = sorted(needed - seen)
+        print(f"needed windows drawn: {len(needed) - len(missing)} of {len(needed)}")
+        if missing:
+            print("not drawn: " + " ".join(f"{col},{row}" for col, row in missing))
+            failed = True
     return 1 if failed else 0
 
 
