@@ -580,9 +580,18 @@ DRC_GRID := 15 24
 DRC_DIE := 144.45 231.12
 
 .PHONY: drc-windows drc-windows-cases
+# DRC_NEED names the cells that must be drawn (make stall-eco-windows).
 drc-windows:
 	test -n "$(DRC_RUNS)"
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py --die $(DRC_DIE) --grid $(DRC_GRID) $(DRC_RUNS)
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --die $(DRC_DIE) --grid $(DRC_GRID) \
+	  $(if $(DRC_NEED),--need $(DRC_NEED)) $(DRC_RUNS)
+
+# the windows that hold a cell or a rerouted net of the stall count ECO
+.PHONY: stall-eco-windows
+stall-eco-windows: $(STALL_ECO_VIEWS)
+	python3 scripts/eco_windows.py --start $(BUILD)/final/$(TOP).def --def $(STALL_ECO_DIR)/final/$(TOP).def \
+	  --cells 'eco_stall*' --die $(DRC_DIE) --grid $(DRC_GRID) \
+	  --out $(STALL_ECO_DIR)/drc_windows_needed.txt --nets-out $(STALL_ECO_DIR)/rerouted.txt
 
 drc-windows-cases:
 	rm -rf $(BUILD)/drc_windows_cases
@@ -594,6 +603,19 @@ drc-windows-cases:
 	  | grep -q '^windows drawn: 2 of 6$$'
 	! $(KLAYOUT_PYTHON) scripts/drc_windows.py --die 30 20 --grid 3 2 \
 	  $(BUILD)/drc_windows_cases/other_a $(BUILD)/drc_windows_cases/other_b
+	python3 scripts/eco_windows.py --start tests/cases/eco_windows/start.def \
+	  --def tests/cases/eco_windows/final.def --cells 'eco_case*' --die 30 20 --grid 3 2 \
+	  --out $(BUILD)/drc_windows_cases/needed.txt --nets-out $(BUILD)/drc_windows_cases/rerouted.txt
+	printf '1 0\n1 1\n2 1\n' | cmp - $(BUILD)/drc_windows_cases/needed.txt
+	printf 'added\nmoved\n' | cmp - $(BUILD)/drc_windows_cases/rerouted.txt
+	! python3 scripts/eco_windows.py --start tests/cases/eco_windows/final.def \
+	  --def tests/cases/eco_windows/final.def --cells 'eco_case*' --die 30 20 --grid 3 2 \
+	  --out $(BUILD)/drc_windows_cases/same.txt --nets-out $(BUILD)/drc_windows_cases/same_nets.txt
+	printf '0 0\n2 1\n' > $(BUILD)/drc_windows_cases/need_drawn.txt
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --die 30 20 --grid 3 2 --need $(BUILD)/drc_windows_cases/need_drawn.txt \
+	  $(BUILD)/drc_windows_cases/good | grep -q '^needed windows drawn: 2 of 2$$'
+	! $(KLAYOUT_PYTHON) scripts/drc_windows.py --die 30 20 --grid 3 2 --need $(BUILD)/drc_windows_cases/needed.txt \
+	  $(BUILD)/drc_windows_cases/good
 
 # sizes and checksums of the hand-off views, for the run record
 .PHONY: handoff-list
