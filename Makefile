@@ -342,6 +342,19 @@ stall-eco-against-base-run:
 	$(prove_equivalence) > $(STALL_ECO_DIR)/against_base.log 2>&1 || echo "equivalence exit $$?" >> $(STALL_ECO_DIR)/against_base.log
 	tail -n 5 $(STALL_ECO_DIR)/against_base.log
 
+# Hand-off views of the ECO layout, read back, and its abstract's pins and
+# outline against release 1.1's (make handoff first). The ECO's folder
+# stands in for build/, and its final database is taken as it is.
+.PHONY: handoff-eco handoff-check-eco lef-pins-eco
+handoff-eco: $(STALL_ECO_DB)
+	$(MAKE) handoff BUILD=$(STALL_ECO_DIR) -o $(abspath $(STALL_ECO_DB)) -o $(STALL_ECO_DB)
+
+handoff-check-eco:
+	$(MAKE) handoff-check BUILD=$(STALL_ECO_DIR)
+
+lef-pins-eco:
+	$(MAKE) lef-pins BUILD=$(STALL_ECO_DIR) LEF_BEFORE=$(BUILD)/handoff/$(TOP).lef
+
 # the patch applied and the bench run on the copy, as CI runs them
 .PHONY: stall-eco-ci
 stall-eco-ci: $(STALL_ECO_SOURCE)/patched $(BUILD)/pdn/$(TOP).odb

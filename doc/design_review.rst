@@ -534,3 +534,139 @@ t, and "idle" means the plan's idle condition as written.
      - none needed for the idle and partial-load targets, which these cases
        do not reach. The plan lists them as known costs.
      - nothing, because no power run holds ``tx_ready`` low
+
+Review of release 1.1
+---------------------
+
+A reading of the released design, its run records, the plan's known
+weaknesses and the trace control RTL. Nothing was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Core 0's program trace source is in stall mode with ``THRESHOLD[0]``
+       = 96, its data trace source is disabled and no watchpoint of core 0
+       is on data. With ``tx_ready`` held low, branches fill its FIFO to 81
+       to 95 words and the stall falls again. Core 0 then presents bundles
+       that hold only a load or store. The interface document counts only
+       bundles with events for the source, so ``core0_stall`` must stay
+       low, but the RTL counts every valid access in C1 (level + 15 reaches
+       96) and stalls the core two cycles after each such bundle.
+     - serious
+     - A load/store-only bundle counts toward the program trace source only
+       while a watchpoint of the core on data can give it a message or a
+       stop. Made as a functional ECO on the routed 1.1 database (release
+       1.2), with its own review below. The interface document, Overrun and
+       stall, states which bundles a source counts.
+     - ``stall+stall_count`` in the ECO's bench, which release 1.1 fails;
+       the ECO's sign-off with its ``[frozen]`` table
+   * - 2
+     - Mutants 19, 25 and 93 make a unit or SRAM clock gate open more often,
+       or close in reset. Nothing changes at the ports, so the bench passes
+       them, and only the power check or the equivalence with 1.0 sees them.
+     - minor
+     - A bench that watches the gated clocks against the plan's idle
+       conditions, and checks that reset reaches the registers behind each
+       gate.
+     - the probe bench of the verification plan (Mutants), in the mutant
+       check of the ECO release
+   * - 3
+     - Release 1.1's final global route leaves one M3 gcell edge one track
+       over its adjusted capacity, against the flow's own rule of no overflow
+       before detailed routing.
+     - minor
+     - It stays in the frozen base. The ECO's incremental route must add
+       none. It is to be mended at the next change of the base layout.
+     - the ECO stage's global route, which stores no congestion marker of
+       its own (runs/stall_eco.rst)
+   * - 4
+     - Sign-off draws 72 of the 360 DRC windows a run. 31 windows of 1.1
+       were never drawn in 16 draws, and a local ECO can land in one of them.
+     - minor
+     - Further seeds on the ECO layout until every window with an ECO cell
+       or a rerouted net is drawn.
+     - ``make stall-eco-windows`` and ``make drc-windows DRC_NEED=...`` on
+       the ECO's DRC runs (runs/stall_eco.rst)
+
+Review of the stall count change
+--------------------------------
+
+These cases test the change of row 1 above before its RTL patch was made
+final. They were worked through the interface document's stall rules and
+the trace control, watchpoint, capture, register and queue RTL, cycle by
+cycle, and checked with a cycle-level bench that looks inside the design
+(a reading aid, not kept in the repository), on release 1.1, on the patched
+RTL and on two broken copies of the patch. The figures below are from that
+bench.
+A bundle is at the pins in cycle t, in C1 in t + 1 and in C2 in t + 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The case of row 1 above, with the level at 82: release 1.1 stalls
+       113 of 200 cycles and takes 115 loads, the patched RTL stalls none and
+       takes 199.
+     - serious (1.1)
+     - the change
+     - ``stall_count``
+   * - 2
+     - A ``WP_CTRL`` write lands before, in, between or after the C1 and C2
+       cycles of a load-only bundle. The C1 count and the watchpoint compare
+       read the same register in the same cycle, so a bundle that was not
+       counted never pushes a watchpoint entry, and the count rises by at
+       most one a cycle. Holds; no register is needed for the term.
+     - none
+     - none needed. A copy that reads ``WP_CTRL`` a cycle late, and one that
+       leaves out the stop action, both push uncounted entries.
+     - the stall probe bench of the ECO (random ``WP_CTRL`` writes)
+   * - 3
+     - A watchpoint on data whose hit stops the program trace hits a
+       load-only bundle. The bundle is counted, the stall is high two cycles
+       later, and one program correlation message with EVCODE 0 follows.
+       Holds.
+     - none
+     - none needed
+     - ``stall_count`` (stop case)
+   * - 4
+     - ``ENABLE`` of the program trace source is set while bundles arrive.
+       The bundle in C2 in the first cycle with ``ENABLE`` set was not counted
+       in C1, yet it writes an entry, so when it is the crossing bundle the
+       stall is high three cycles after it. Release 1.1 behaves the same,
+       for branches too. The queue keeps room, since ``ENABLE`` cannot change
+       again within a register access.
+     - minor, from 1.0
+     - The interface document states the exception. Counting it on time
+       would take a register a source, which the ECO does not add.
+     - ``stall_count`` (``ENABLE`` case) and the stall probe bench
+   * - 5
+     - A start-only watchpoint on data hits a load-only bundle. It starts
+       the trace and writes nothing until the next branch, so leaving
+       ``pt_action`` 1 out of the term is exact.
+     - none
+     - none needed
+     - ``stall_count`` (start case)
+   * - 6
+     - Branch bundles count while the program trace waits for its start
+       watchpoint or stays stopped, and so do loads that a watchpoint with
+       message or stop compares but misses, or hits after the trace has
+       stopped. Each raises the stall without events for the source.
+     - minor
+     - Stated in the interface document as bundles that are counted without
+       events. A compare's result is only known in C2, so a miss cannot be
+       left out of the C1 count.
+     - ``stall_no_event``, which shows the three cases and is kept out of the
+       sign-off list

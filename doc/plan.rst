@@ -236,7 +236,8 @@ Capture and trace control
 Stall request
   ``stall_req`` is the OR over the core's two sources, in stall mode, of
   ``level`` + n x W >= ``threshold`` or m >= 3, where m = queue count + C2
-  entry + C1 bundle with events for the source, n = m plus one while the
+  entry + C1 bundle counted for the source (the interface document, Overrun
+  and stall, gives which), n = m plus one while the
   encoder holds a message that is not yet reserved, and W = 15 (program
   trace) or 5 (data trace) words. It is computed in the cycle in which the crossing bundle is in C1,
   so ``coreN_stall`` is high at the pin two cycles after the bundle was there.
@@ -701,8 +702,14 @@ interface document unless it says so.
   every loss can keep a queue overflowing.
 - Single-field messages (watchpoint, bus response, short correlation) are
   decided at most every other cycle.
-- The program trace source counts a bundle that holds only a load or store
-  towards its stall count, so it can stall a core a little early.
+- The program trace source counts some bundles without events towards its
+  stall count (the interface document, Overrun and stall, lists them), so it
+  can stall a core a little early. Until release 1.2 it counted every bundle
+  that held only a load or store, which the interface document did not
+  allow; release 1.2 counts such a bundle only while a watchpoint on data
+  can give the source an entry.
+- The bundle in C2 when ``ENABLE`` is set is counted a cycle late, so when
+  it crosses the limit the stall comes three cycles after it.
 - Hold repair at FF adds several thousand delay buffers, most of them on
   the core input ports, whose budget runs from 0 to 520 ps after the
   registers' mean clock arrival.
