@@ -332,8 +332,12 @@ power-ir-eco: $(STALL_ECO_SOURCE)/patched
 # The RTL is swapped in a make of its own, so that it never reaches the
 # synthesis of release 1.1.
 .PHONY: stall-eco-against-base stall-eco-against-base-run
-stall-eco-against-base: $(STALL_ECO_SOURCE)/patched $(SYN_NETLIST)
+# A second run compares the two synthesized netlists register by register,
+# as equivalence-release does, which can end in a counterexample where the
+# search against the RTL finds none.
+stall-eco-against-base: $(STALL_ECO_SOURCE)/patched $(SYN_NETLIST) $(STALL_ECO_NETLIST)
 	$(MAKE) stall-eco-against-base-run RTL="$(STALL_ECO_RTL)"
+	$(MAKE) stall-eco-against-base-netlists
 
 stall-eco-against-base-run: EQ_DIR := $(STALL_ECO_DIR)/against_base
 stall-eco-against-base-run: EQ_NETLIST := $(SYN_NETLIST)
@@ -341,6 +345,16 @@ stall-eco-against-base-run:
 	rm -rf $(EQ_DIR)
 	$(prove_equivalence) > $(STALL_ECO_DIR)/against_base.log 2>&1 || echo "equivalence exit $$?" >> $(STALL_ECO_DIR)/against_base.log
 	tail -n 5 $(STALL_ECO_DIR)/against_base.log
+
+.PHONY: stall-eco-against-base-netlists
+stall-eco-against-base-netlists: EQ_DIR := $(STALL_ECO_DIR)/against_base_netlists
+stall-eco-against-base-netlists: EQ_NETLIST := $(SYN_NETLIST)
+stall-eco-against-base-netlists: SCAN_OUTPUTS :=
+stall-eco-against-base-netlists: export EQ_GOLDEN_NETLIST := $(STALL_ECO_NETLIST)
+stall-eco-against-base-netlists:
+	rm -rf $(EQ_DIR)
+	$(prove_equivalence) > $(STALL_ECO_DIR)/against_base_netlists.log 2>&1 || echo "equivalence exit $$?" >> $(STALL_ECO_DIR)/against_base_netlists.log
+	tail -n 5 $(STALL_ECO_DIR)/against_base_netlists.log
 
 # Hand-off views of the ECO layout, read back, and its abstract's pins and
 # outline against release 1.1's (make handoff first). The ECO's folder

@@ -330,6 +330,30 @@ and the chip's drop to the bumps comes on top and must be budgeted by the
 chip. The drop of each workload is recorded in the power and IR run record
 (Gabbro-TRC power and IR drop of three workloads).
 
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the stall request, made as an ECO on the
+routed layout of release 1.1. A core's program trace source now counts a
+bundle that holds only a load or store only while a watchpoint of that core
+is enabled, on data, and sends a message or stops the program trace (the
+interface document, Overrun and stall). In release 1.1 every such bundle
+counted, so a core in stall mode that issued loads and stores while the
+port was held could be stalled by a source that had nothing to write. A
+chip's debugger and cores need no change: ``coreN_stall`` rises in fewer
+cases than before and never later than the interface document allows.
+
+For chip integration:
+
+- Pins, pin order, outline and abstract are those of release 1.1 and 1.0
+  (``make lef-pins-eco``: 1,414 pins, 0 differences).
+- No register was added or removed and the clock tree is 1.1's, so the
+  scan chains, the reset behaviour and the clock arrivals stay. The
+  arrivals of the 1.2 views differ from 1.1's by 0.02 ps at most.
+- The netlist, GDS, SPEF and Liberty views are new: 32 cells were added
+  in the trace control of the four cores, and 92 nets were routed again.
+  The port timing budgets are unchanged.
+
 Hand-off views
 --------------
 
