@@ -274,7 +274,7 @@ STALL_ECO_DIR := $(BUILD)/stall_eco
 STALL_ECO_SOURCE := $(STALL_ECO_DIR)/source
 STALL_ECO_RTL := $(addprefix $(STALL_ECO_SOURCE)/,$(RTL))
 STALL_ECO_TB_FILES := $(STALL_ECO_RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) \
-  $(addprefix $(STALL_ECO_SOURCE)/,$(wildcard model/*.sv) $(wildcard tb/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard tb/*.sv)))
+  $(addprefix $(STALL_ECO_SOURCE)/,$(wildcard model/*.sv) $(wildcard tb/*_pkg.sv) $(filter-out %_pkg.sv %_probe_tb.sv,$(wildcard tb/*.sv)))
 STALL_ECO_NETLIST := $(STALL_ECO_DIR)/syn/$(TOP).v
 STALL_ECO_DB := $(STALL_ECO_DIR)/final/$(TOP).odb
 STALL_ECO_VIEWS := $(addprefix $(STALL_ECO_DIR)/final/$(TOP).,def gds v)
@@ -316,6 +316,15 @@ $(STALL_ECO_DB): private THREADS := $(ROUTE_THREADS)
 
 $(STALL_ECO_VIEWS): $(STALL_ECO_DB)
 	test -s $@
+
+# The patched bench on release 1.1's RTL, run once for the record: its
+# stall_count run must fail there. The log keeps the simulator's status.
+.PHONY: stall-eco-bench-on-base
+stall-eco-bench-on-base: $(STALL_ECO_SOURCE)/patched
+	$(call simulate,$(RTL) $(filter-out $(STALL_ECO_RTL),$(STALL_ECO_TB_FILES)),$(TB_TOP),$(SEED),+test=stall+stall_count +seed=$(SEED)) \
+	  > $(STALL_ECO_DIR)/bench_on_base.log 2>&1 || echo "simulator exit $$?" >> $(STALL_ECO_DIR)/bench_on_base.log
+	grep -c ERROR $(STALL_ECO_DIR)/bench_on_base.log || true
+	tail -n 3 $(STALL_ECO_DIR)/bench_on_base.log
 
 # the bench on the patched copy: make stall-eco-sim TEST=stall+stall_count
 stall-eco-sim: $(STALL_ECO_SOURCE)/patched

@@ -407,8 +407,8 @@ Known gaps
 - Scan ports are held off. Scan shift is simulated by the project's own scan
   script.
 - Every bundle that the stall run gives a program trace source carries a
-  branch, so whether a bundle with only a load or store counts in that
-  source's n is not checked.
+  branch. The ECO's ``stall_count`` run checks which bundles that hold only
+  a load or store count (Stall count ECO below); release 1.1 fails it.
 - A change of START_MODE or STALL_MODE while a source traces is not
   exercised. The bench changes them only while the traffic is held.
 - How many words the output stage takes, and when, is not visible at the
@@ -475,6 +475,56 @@ enable stuck at 1 would show in the idle power check alone.
      - the same equivalence, which failed on the same inversion made in the
        module; in every state the bench reaches, ``msg_avail`` changes only
        in a cycle in which another term of the enable is high
+
+Stall count ECO
+---------------
+
+Release 1.2 is an ECO of release 1.1 (runs/stall_eco.rst). Its bench is the
+bench above with the patch in eco/ applied, which adds these runs. The
+sign-off list keeps twelve entries: ``stall_count`` runs after ``stall`` in
+one simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - run
+     - stimulus
+     - checks
+   * - ``stall_count``
+     - Core 0's program trace alone in stall mode at THRESHOLD 96 with
+       ``tx_ready`` low. Before each case, indirect branches bring LEVEL to
+       81 to 95, and the stall that they raised must fall. Ten bundles that
+       hold only a load or store follow, the last four back to back, with no
+       watchpoint, a watchpoint on data that only starts a trace, one
+       without message, a disabled one, a branch watchpoint over the
+       accesses, then one on data with message and one that stops the
+       trace. Last, ``ENABLE`` is cleared and set again while branch
+       bundles arrive back to back.
+     - The stall stays low while no bundle is counted (the interface
+       document, Overrun and stall), and is high exactly two cycles after
+       each bundle that a watchpoint with message or stop counts, from the
+       first, which crosses with level + 15 >= 96. After ``ENABLE`` is set,
+       the stall is high three cycles after the first traced bundle and
+       never before two. Release 1.1 fails this run with 15 errors.
+   * - ``stall_no_event`` (not in the sign-off list)
+     - The same set-up, with loads that miss a watchpoint with message or
+       stop, a stop hit with the trace already stopped, and branches while
+       it is stopped.
+     - The stricter rule of counting only bundles with events. Both releases
+       fail it (9 errors). The interface document now lists these bundles as
+       counted without events, so the run shows how early the stall can come.
+   * - ``gabbro_trc_stall_probe_tb``, ``+seed=1`` to ``3`` (extra bench, RTL only)
+     - 600 random register writes of WP_CTRL of core 0 (all ten bits) and of
+       ``ENABLE`` of source 0, in random cycles among load/store-only and
+       branch bundles, in three mixes of traffic and port speed.
+     - Inside the design, cycle by cycle: every program trace entry pushed in
+       C2 was counted in C1 the cycle before, but for the EVCODE 1 entry and
+       the bundle in C2 when ``ENABLE`` is set; a load/store-only bundle is
+       counted exactly while a watchpoint is enabled, on data, with message
+       or a stop; the queue never overflows. It names the design's signals,
+       so it cannot run on a netlist. A copy that leaves the stop out of the
+       term and one that reads WP_CTRL a cycle late both fail it.
 
 Code coverage
 -------------
