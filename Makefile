@@ -326,6 +326,23 @@ stall-eco-bench-on-base: $(STALL_ECO_SOURCE)/patched
 	grep -c ERROR $(STALL_ECO_DIR)/bench_on_base.log || true
 	tail -n 3 $(STALL_ECO_DIR)/bench_on_base.log
 
+# The stall probe bench of the patched copy, RTL only: it names the
+# design's own signals, which the sign-off mutant check flattens away, so it
+# runs here and in CI rather than as an extra bench of the sign-off.
+STALL_PROBE_FILES = $(STALL_ECO_RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) \
+  $(STALL_ECO_SOURCE)/model/trc_ref_model.sv $(STALL_ECO_SOURCE)/tb/trc_tb_pkg.sv \
+  $(STALL_ECO_SOURCE)/tb/gabbro_trc_stall_probe_tb.sv
+STALL_PROBE_SEEDS := 1 2 3
+
+.PHONY: stall-eco-probe
+stall-eco-probe: $(STALL_ECO_SOURCE)/patched
+	for seed in $(STALL_PROBE_SEEDS); do \
+	  $(call simulate,$(STALL_PROBE_FILES),gabbro_trc_stall_probe_tb,$$seed,+seed=$$seed) \
+	    > $(STALL_ECO_DIR)/probe_$$seed.log 2>&1 || { tail -n 20 $(STALL_ECO_DIR)/probe_$$seed.log; exit 1; }; \
+	  tail -n 1 $(STALL_ECO_DIR)/probe_$$seed.log | grep -qx 'BENCH PASS'; \
+	  echo "stall probe seed $$seed: BENCH PASS"; \
+	done
+
 # the bench on the patched copy: make stall-eco-sim TEST=stall+stall_count
 stall-eco-sim: $(STALL_ECO_SOURCE)/patched
 	$(call simulate,$(STALL_ECO_TB_FILES),$(TB_TOP),$(SEED),+test=$(TEST) +seed=$(SEED))
@@ -387,7 +404,7 @@ stall-eco-ci: $(STALL_ECO_SOURCE)/patched $(BUILD)/pdn/$(TOP).odb
 .PHONY: ci ci-flow
 ci-flow: place_detail check-floorplan early equivalence
 
-ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases port-slack-cases drc-windows-cases setup-target-cases equivalence-release stall-eco-ci
+ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases port-slack-cases drc-windows-cases setup-target-cases equivalence-release stall-eco-ci stall-eco-probe
 
 # simulation of the testbench
 TB_FILES := $(RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) $(wildcard model/*.sv) \

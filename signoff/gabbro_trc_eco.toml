@@ -54,13 +54,6 @@ sdc = ["constraints/gabbro_trc_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# the stall count checked inside the patched copy's design
-[[extra_bench]]
-top = "gabbro_trc_stall_probe_tb"
-files = ["build/stall_eco/source/model/trc_ref_model.sv", "build/stall_eco/source/tb/trc_tb_pkg.sv",
-         "build/stall_eco/source/tb/gabbro_trc_stall_probe_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3"]
-
 # resets
 [[crossing]]
 scheme = "reset"
