@@ -408,7 +408,7 @@ ci: ci-flow signoff-ci power-groups-cases lef-pins-cases pin-boxes-cases port-sl
 
 # simulation of the testbench
 TB_FILES := $(RTL) $(wildcard rtl/models/*.sv) $(wildcard sim/cells/*.sv) $(wildcard model/*.sv) \
-  $(wildcard tb/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard tb/*.sv))
+  $(wildcard tb/*_pkg.sv) $(filter-out %_pkg.sv %_probe_tb.sv,$(wildcard tb/*.sv))
 TB_TOP := $(TOP)_tb
 SEED ?= 1
 TEST ?= sustained
@@ -416,6 +416,15 @@ TEST ?= sustained
 .PHONY: sim
 sim:
 	$(call simulate,$(TB_FILES),$(TB_TOP),$(SEED),+test=$(TEST) +seed=$(SEED))
+
+# The bench that watches the clock gates and sets the time counter reads
+# the RTL's own names, so it runs on the RTL alone (TEST=gates, time_carry).
+PROBE_TB_FILES := $(TB_FILES) tb/$(TOP)_probe_tb.sv
+PROBE_TB_TOP := $(TOP)_probe_tb
+
+.PHONY: sim-probe
+sim-probe:
+	$(call simulate,$(PROBE_TB_FILES),$(PROBE_TB_TOP),$(SEED),+test=$(TEST) +seed=$(SEED))
 
 .PHONY: clean
 clean:

@@ -41,8 +41,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=sustained", "+test=idle", "+test=single_core", "+test=trace_reset", "+test=reg_reset",
-                 "+test=stall", "+test=overrun", "+test=snoop", "+test=watchpoints", "+test=event_time",
+    "plusargs": ["+test=sustained", "+test=idle", "+test=single_core", "+test=trace_reset+reset_history", "+test=reg_reset",
+                 "+test=stall", "+test=overrun", "+test=snoop", "+test=watchpoints+arbitration", "+test=event_time",
                  "+test=odd_length", "+test=pt_loop+trace_reset_pair"]
   },
   "spec": "doc/interface.rst",

@@ -12,6 +12,11 @@ Each run is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` or
 a trace reset between them. ``+seed=N`` changes the random traffic (default
 1), and ``+verbose`` prints every decoded message.
 
+What the ports cannot show, whether a clock gate closes and what the time
+counter does at the carry into its upper part, is checked by a second bench,
+``tb/gabbro_trc_probe_tb.sv``, which looks inside the RTL (see `Clock gate
+and time counter bench`_).
+
 How the bench works
 -------------------
 
@@ -220,13 +225,36 @@ Runs
        so a write carried out again after its acknowledge shows as a value
        that a reset should have cleared. A request raised after a reset fell
        must not be acknowledged within that reset's window.
+   * - ``arbitration``
+     - Watchpoint messages on cores 0 and 2, THRESHOLD 8 on source 5, and a
+       first message from every source. Then three rounds, with ARB_LIMIT 16,
+       2 and 0. In each, with ``tx_ready`` low, core 2's data trace writes
+       three data messages of five words and drops three more. The port
+       sends until the third header and stops, so that this message fills
+       the output stage and the overrun message waits at the head of the
+       FIFO. Cores 0 to 3 and both snoop sources then write watchpoint,
+       program trace, data trace and bus messages, and ``tx_ready`` rises
+       300 cycles later.
+     - The first message after the rise is the one from the output stage,
+       and every later one is the grant that the output arbitration of the
+       interface document makes among the messages still waiting (see
+       `Arbitration order`_). Every round has messages of all five classes.
+   * - ``reset_history``
+     - Core 0's program trace alone: an indirect branch and three direct
+       branches, a drain, and a trace reset of 10 cycles with the encoder
+       idle and the three branches in its history. Then ENABLE is set and
+       cleared with no branch.
+     - The program correlation message after the reset carries ICNT 0 and
+       the empty history, behind a time message. An encoder whose registers
+       missed the reset sends the history of before it instead.
 
-The sign-off configuration runs all thirteen, ``pt_loop`` and
-``trace_reset_pair`` in one entry (``+test=pt_loop+trace_reset_pair``),
-because it takes at most twelve. They take about 11 seconds
-together in Verilator, most of it the ``event_time`` run, whose wait for the
-upper time bits cannot be shortened from the ports. Every run also runs in
-the four-state simulator.
+The sign-off configuration runs all fifteen in twelve entries, because it
+takes at most twelve: ``trace_reset`` with ``reset_history``,
+``watchpoints`` with ``arbitration``, and ``pt_loop`` with
+``trace_reset_pair`` (``+test=pt_loop+trace_reset_pair``). They take 8 to 9
+seconds together in Verilator, most of it the ``event_time`` run, whose wait
+for the upper time bits cannot be shortened from the ports. Every run also
+runs in the four-state simulator.
 
 Fill levels
 ~~~~~~~~~~~
@@ -302,6 +330,96 @@ at most the nine other sources that are over the limit, which are served
 round robin. One more grant is allowed, the one that is chosen while the
 source's next message is still on its way to the head of its FIFO. Time
 messages are not counted.
+
+Arbitration order
+~~~~~~~~~~~~~~~~~
+
+The ``arbitration`` run checks the order of the grants, not only their
+bound. In each round every message is complete in its FIFO before the first
+grant after ``tx_ready`` rises, so the heads that wait at each grant follow
+from the messages still to come. The bench keeps what the rules of the
+interface document depend on: the last source served in each class, the
+last one served over ARB_LIMIT, and how often each waiting source has been
+passed over. Each message must then be the grant that those rules give.
+
+A source's next message reaches the head of its FIFO a few cycles after its
+grant, so the source served last can be missing from the next choice. The
+bench follows both cases as separate states and fails a message that fits
+neither. For example, in the first round the overrun message of source 5
+must come first, ahead of the watchpoint messages of cores 0 and 2 that wait
+with it, and these must come ahead of the program trace messages behind
+them. Over the three rounds 84 grants are judged. At 74 of them heads of two
+or more classes wait, and 54 are grants to a source passed over ARB_LIMIT
+times.
+
+Clock gate and time counter bench
+---------------------------------
+
+A unit gate that opens more often than its idle condition in the plan
+allows changes nothing at the ports, and a run from reset reaches the carry
+into the time counter's upper part only after 2^32 cycles. The bench
+``tb/gabbro_trc_probe_tb.sv`` (top ``gabbro_trc_probe_tb``) checks both. It
+drives the ports with the main bench's stimulus classes, decoder and
+scoreboard, so every message is still checked against the model.
+
+Its probes are bound into the design by module name. Every
+``ICGx1_ASAP7_75t_R`` instance gets a counter of the rising edges at its
+output, named by the instance's path below ``dut`` (for example
+``g_source[9].u_fifo.u_sram.u_gate``), and ``trc_timebase`` gets a deposit
+that loads the counter at a falling edge. The clock gate cells keep their
+instance names in the flattened copy of the design that the sign-off
+mutant check simulates, so the bench builds and runs there as well. The
+sign-off configuration lists it as an extra bench with both runs. Sign-off
+runs them in its coverage and mutant checks only, and they do not count at
+a release. ``make sim-probe TEST=gates`` runs it in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - run
+     - drives
+     - checks
+   * - ``gates``
+     - A power-up reset of 12 cycles and 300 idle cycles. All ten sources at
+       peak for 80 cycles with ``tx_ready`` low, and a drain. Core 0's
+       program trace is left with three direct branches in its history,
+       then 400 idle cycles, a trace reset of 10 cycles, 200 idle cycles,
+       and ENABLE of source 0 set and cleared with no branch.
+     - In every trace reset, from the fourth edge after the pin falls until
+       it rises, each of the 41 unit gates passes every edge. In the idle
+       windows (after each reset, after the drain, after the disable) none
+       of the design's 239 clock gates passes an edge. During the traffic
+       every unit gate and every SRAM gate passes at least one. The program
+       correlation message after the reset carries ICNT 0 and the empty
+       history, so an encoder that missed the reset also shows at the port.
+   * - ``time_carry``
+     - Right after reset the counter is set to 2,000 cycles before its
+       carry into the upper part (0x1FFF_FFFF_F830). Sources 0, 1, 8 and 9
+       trace with THRESHOLD 255, first moderate traffic for 300 cycles with
+       ``tx_ready`` at 80% and a drain, then sparse events from 400 cycles
+       before the carry to 300 after it, with ``tx_ready`` low for the 600
+       cycles around it.
+     - The event time of every message, exact across the carry. The deposit
+       moves the scoreboard's reference, so the first message still
+       calibrates within 8 cycles. Every source sends messages past the
+       carry. TIME_HI reads 0x1FFF before the carry and 0x2000 after it,
+       and TIME_LO lies within the cycles of its access.
+
+The gates run follows the plan (Gabbro-TRC plan, Clock gating). A unit gate
+is open while ``rst_n`` is low, and the synchronized reset is low from the
+second edge after the pin falls, so the gate passes the third edge and every
+one after it. The check counts from the fourth on. The idle windows hold no
+event, no register write and no word at the port, so no unit is busy there.
+The check covers every gate and not only the unit gates, because the
+capture, configuration and snoop table gates are closed in such a window
+too.
+
+The time_carry run needs the RTL's ``trc_timebase``, which the netlists and
+the flattened copy of the mutant check do not have. There the deposit is
+never bound, so the run prints a note, checks only the unit gates in its
+power-up reset, and passes. The gate-level simulations of sign-off run the
+main bench alone.
 
 Coverage of the design review
 -----------------------------
@@ -393,15 +511,13 @@ below.
   is not driven, because AXI allows VALID only from the edge after that.
 - While ``tx_ready`` is low the output stage holds words of at most two
   messages, since the port chooses one message ahead.
+- A source holds a complete message at the head of its FIFO only once the
+  message before it has been popped and the next one has been read ahead,
+  so the source served last may be left out of the next grant.
 
 Known gaps
 ----------
 
-- The priority order of the classes is not checked, only the bound on any
-  source's wait. The order can be seen at the ports in part: with
-  ``tx_ready`` held low until several sources hold complete messages, the
-  order of the messages after it rises shows the grants. No run does this
-  yet.
 - The rule that ``tx_valid`` never depends on ``tx_ready`` in the same cycle
   cannot be seen in a zero-delay simulation.
 - Scan ports are held off. Scan shift is simulated by the project's own scan
@@ -418,43 +534,27 @@ Known gaps
   cut no message, and it interrupts accesses to THRESHOLD[3] alone.
 - RCODE 0 (instruction count past 65535) cannot be reached from the ports,
   because 32 branches of at most 2047 instructions stay below it.
-- Whether an SRAM's clock gate closes is not visible at the ports. A
-  mutant that holds the gate open (its enable stuck at 1) survives every
-  run; only the idle power check would show it, through the SRAM clock
-  nets that then toggle in every cycle. A bench check on the macro's clock
-  pin, which the bench does not probe today, would catch it.
+- Whether a clock gate closes is checked by the clock gate bench alone, on
+  the RTL and on the flattened copy of the mutant check. On the netlists
+  only the idle power check shows a gate that stays open.
+- The carry into the upper part of the time counter is checked on the RTL
+  alone, because the time_carry run sets the counter by its RTL names.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
 
 The mutant check of the release 1.0 sign-off (``--release`` on a clean clone
-of 13479f3) left three mutants alive. Their tests wait for the next change
-of the bench, which stays as it is for release 1.1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - change
-     - what would catch it
-   * - 19
-     - ``wen`` stuck at 1 in the enable of source 9's SRAM clock gate
-     - a check on the SRAM clock pin, or the idle power check
-   * - 29
-     - ``u_arbiter.seen_class`` bit 17 (source 3, class index 2) stuck at 1 in the class
-       request
-     - a run that holds ``tx_ready`` low until sources of several classes
-       hold complete messages and then checks the order of the grants
-   * - 109
-     - bit 10 of the time counter's upper part inverted in its increment
-     - a run of 2^28 cycles, or a start value of the counter near the carry,
-       which the ports cannot set
-
-The unit clock gates of release 1.1 add survivors of their own, since a
-gate that opens more often than it needs to changes nothing at the ports,
-and most idle terms only matter in states that the bench does not reach.
-The mutant check on the unit gate RTL (``make signoff-ci``) left these two
-besides 19 and 109, and so did the release 1.1 sign-off (``make signoff`` on
-a clean clone of the release layout's commit: survivors 19, 25, 93 and 109;
-1.0's survivor 29 is not among them, and its weakness stands as above). An
-enable stuck at 1 would show in the idle power check alone.
+of 13479f3) left mutants 19, 29 and 109 alive, and the release 1.1 sign-off
+(``make signoff`` on a clean clone of the release layout's commit) left 19,
+25, 93 and 109. A gate that opens more often than it needs to changes
+nothing at the ports, so 19, 25 and 93 are caught by the clock gate bench.
+Mutant 25 also closes its gate in a reset, and the registers that miss the
+reset show at the port, so the main bench's ``reset_history`` run catches it
+too. Of these runs only that one counts at a release. Each mutant below was
+also made by hand in a copy of the RTL and fails its run in the simulator,
+while the unchanged RTL passes. On the flattened copy of the 1.1 sign-off's
+mutant check, the gates run catches 19, 25 and 93 and the ``reset_history``
+run catches 25, from a start of zeros and from one of ones.
 
 .. list-table::
    :header-rows: 1
@@ -462,19 +562,44 @@ enable stuck at 1 would show in the idle power check alone.
    * - mutant
      - change
      - what catches it
+   * - 19
+     - ``wen`` stuck at 1 in the enable of source 9's SRAM clock gate
+     - ``gates``: ``g_source[9].u_fifo.u_sram.u_gate`` passes every edge of
+       each idle window (300 of 300 after the power-up reset)
    * - 25
      - ``!rst_n`` inverted in the enable of core 0's program trace encoder
        gate, which then stays open outside reset and closes in reset unless
        another term holds it open
-     - the equivalence of the netlist with release 1.0's
-       (``make equivalence-release``, in CI), which failed on the same
-       inversion made in the module; in the bench's resets another term of
-       the enable is always high
+     - ``reset_history`` at the port: the program correlation message after
+       the reset carries the direct branches from before it and has no time
+       message ahead of it. ``gates``: the gate passes no edge of a reset in
+       which the encoder is idle (0 of 9 at power-up) and every edge of the
+       idle windows. The equivalence with release 1.0 (``make
+       equivalence-release``) rejects it as well.
    * - 93
      - ``!settled`` inverted in the enable of source 5's FIFO gate
-     - the same equivalence, which failed on the same inversion made in the
-       module; in every state the bench reaches, ``msg_avail`` changes only
-       in a cycle in which another term of the enable is high
+     - ``gates``: ``g_source[5].u_fifo.u_unit_gate`` passes every edge of
+       each idle window, because ``settled`` is high while the FIFO is idle.
+       The equivalence with release 1.0 rejects it as well.
+   * - 109
+     - bit 10 of the time counter's upper part inverted at the input of its
+       increment
+     - ``time_carry``, on the RTL: the upper part steps from 0x1FFF to
+       0x1C00, so TIME_HI reads 0x1C00 and every event time past the carry
+       is 2^42 cycles early. The flattened copy of the mutant check has no
+       ``trc_timebase`` to set, so the sign-off check still reports it as a
+       survivor. From reset the carry comes after 2^32 cycles (3.4 s of
+       trace clock), which no run reaches.
+   * - 29 (1.0)
+     - ``u_arbiter.seen_class`` bit 17 (source 3, class index 2) stuck at 1
+       in the class request
+     - ``arbitration``: source 3's data messages go out as if they were
+       program trace, ahead of sources 4 and 6, in the first round
+
+The ``arbitration`` run also fails on copies of the arbiter with program
+trace and data trace swapped, with error and watchpoint swapped, with the
+round robin pointer ignored, and with ARB_LIMIT compared by ``>`` in place
+of ``>=``.
 
 Stall count ECO
 ---------------
@@ -542,4 +667,5 @@ Not reached:
   stands at branch slot 1, and a branch message of five words (more than
   66 bits of fields);
 - in the time counter, the carry from the middle into the upper bits, which
-  takes 2^28 cycles.
+  takes 2^32 cycles from reset. The time_carry run of the clock gate bench
+  now reaches it; the figures above are from before that bench.

@@ -23,6 +23,13 @@ sdc = ["constraints/gabbro_trc_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# the clock gate and time counter checks look inside the design, so they
+# run in a bench of their own
+[[extra_bench]]
+top = "gabbro_trc_probe_tb"
+files = ["model/trc_ref_model.sv", "tb/trc_tb_pkg.sv", "tb/gabbro_trc_probe_tb.sv"]
+plusargs = ["+test=gates", "+test=time_carry"]
+
 # resets
 [[crossing]]
 scheme = "reset"

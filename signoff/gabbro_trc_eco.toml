@@ -54,6 +54,14 @@ sdc = ["constraints/gabbro_trc_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# The clock gate and time counter checks look inside the design, so they
+# run in a bench of their own (the patched copy's, which equals 1.1's)
+[[extra_bench]]
+top = "gabbro_trc_probe_tb"
+files = ["build/stall_eco/source/model/trc_ref_model.sv", "build/stall_eco/source/tb/trc_tb_pkg.sv",
+         "build/stall_eco/source/tb/gabbro_trc_probe_tb.sv"]
+plusargs = ["+test=gates", "+test=time_carry"]
+
 # resets
 [[crossing]]
 scheme = "reset"
