@@ -105,8 +105,10 @@ Function
   ``scan_en`` and ``scan_mode`` low, reads the gate's latch as an enable and
   looks for no glitch on a gate enable. The latch and glitches are covered by
   the gate-level simulations and timing of sign-off, scan by the scan shift
-  check. Nothing shows that a unit gate ever closes except the power check,
-  so an enable stuck at 1 is found by power alone.
+  check. That a gate closes is shown on the RTL by the clock gate bench of
+  the verification plan, which counts the edges that pass each gate in
+  reset, in idle windows and under traffic; on a netlist only the power
+  check shows it.
 Reset and scan
   A trace reset opens every unit gate while it lasts, so the synchronous
   resets take effect with the gates closed before. ``scan_en`` goes to the
@@ -730,8 +732,9 @@ interface document unless it says so.
   rise.
 - A unit gate enable stuck at 1, or a term that opens it more often than
   needed, changes nothing at the ports. The equivalence with release 1.0
-  rejects a missing term, but only the power check shows a gate that never
-  closes.
+  rejects a missing term. A gate that opens in an idle window shows in the
+  clock gate bench, which looks inside the RTL, and on a netlist only in
+  the power check.
 - The watchpoint compares, from the capture flops and the configuration
   registers, are the longest paths of the design, and behind the unit gates
   they rely on the watchpoint gates being clocked one buffer late.
