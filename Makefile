@@ -395,6 +395,12 @@ handoff-check-eco:
 lef-pins-eco:
 	$(MAKE) lef-pins BUILD=$(STALL_ECO_DIR) LEF_BEFORE=$(BUILD)/handoff/$(TOP).lef
 
+# the routed picture of the README from the ECO layout (release 1.2)
+.PHONY: picture-eco
+picture-eco: $(STALL_ECO_VIEWS)
+	PICTURE_DEF=$(abspath $(STALL_ECO_DIR)/final/$(TOP).def) PICTURE_PNG=$(abspath runs/layout.png) \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
 # the patch applied and the bench run on the copy, as CI runs them
 .PHONY: stall-eco-ci
 stall-eco-ci: $(STALL_ECO_SOURCE)/patched $(BUILD)/pdn/$(TOP).odb
