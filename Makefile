@@ -254,7 +254,7 @@ FINAL_CHECK_VARS := CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DB=$(BUILD)/fina
 
 # Release 1.1's layout and sign-off first, then the stall count ECO on its
 # final database, with its own configuration and own checks.
-signoff: layout stall-eco
+signoff: layout stall-eco stall-eco-synth
 	signoff run $(SIGNOFF_CONFIG) --record
 	$(MAKE) setup-target
 	$(MAKE) -k own-checks $(FINAL_CHECK_VARS)

@@ -25,8 +25,50 @@ repository carries no tags, so this table is the record.
 |---|---|---|---|
 | 1.0 | 13479f3 | `make signoff`, then `signoff run signoff/gabbro_trc.toml --release`, both `SIGNOFF PASS` | [runs/signoff.rst](runs/signoff.rst) (Release 1.0), runs/signoff.csv as of 13479f3 |
 | 1.1 | acee2a0 | `make signoff` on a clean clone of 71eea60, whose record acee2a0 commits, then `--release` on acee2a0: both `SIGNOFF PASS` (28 and 29 groups passed) | [runs/signoff.rst](runs/signoff.rst) (Release 1.1), [runs/signoff.csv](runs/signoff.csv), [runs/power_ir.rst](runs/power_ir.rst) |
+| 1.2 | not yet | the ECO configuration's sign-off on this branch's build, before the release runs (Status) | [runs/stall_eco.rst](runs/stall_eco.rst) |
 
 ## Status
+
+Release 1.2 is in progress and **not signed off**. It changes one rule of
+the stall request, as an ECO on release 1.1's routed database: a core's
+program trace source counts a bundle that holds only a load or store only
+while a watchpoint of that core on data can give it a message or a stop
+(the interface document, Overrun and stall; the design review's Review of
+release 1.1, row 1). The 1.1 RTL and flow stay as they are and `make layout`
+still builds 1.1's database, whose hand-off views came out byte for byte
+those of 1.1's record, the GDS's dates aside. The patch in `eco/` changes a
+copy of the RTL, model and bench (`make stall-eco-source`), synthesis of that
+copy is what sign-off proves the ECO against, and `flow/stall_eco.tcl` adds
+eight gates a core to the routed layout (`make stall-eco`, 51 s against
+about 10.5 minutes for `make layout`). The record is
+[runs/stall_eco.rst](runs/stall_eco.rst); every figure of this paragraph and
+the table below comes from one build of this branch (`make layout`, `make
+stall-eco`, the ECO configuration's sign-off `signoff run
+signoff/gabbro_trc_eco.toml --record`, `make power-ir-eco` and `make
+lef-pins-eco`). Closed: the ECO's layout passes every sign-off check of its
+configuration but the goal on rerouted nets, and meets its power, setup,
+pins and DRC targets; the new bench run fails on 1.1 and passes on the ECO;
+the bench catches the survivors 19, 25 and 93 of 1.1's sign-off (the
+configuration's mutant check on both releases leaves 109 alone). Open:
+the router moved four neighbouring nets, so 92 nets were rerouted against
+the goal of 88, which stands in `signoff/pending` after five tries; mutant
+109 can be caught only by a run that sets the time counter, which the
+flattened copy of the mutant check does not have; the release runs from a
+clean clone of the 1.2 commit (`make signoff`, then `--release` on the ECO
+configuration) have not been made.
+
+| figure (release 1.2) | target | ECO layout | state |
+|---|---|---|---|
+| sign-off of the ECO configuration | `SIGNOFF PASS` | SIGNOFF_ECO_VERDICT | open: `nets_rerouted` |
+| setup at SS, hold at FF, sign-off | at least +6.5 ps, not negative | SIGNOFF_ECO_SLACK | met |
+| idle, single core, sustained (`make power-ir-eco`, TT) | at most 3.0, 5.5, 31.6 mW | 2.305, 5.216, 31.481 mW | met |
+| global routing overflow | no more than 1.1's one M3 edge | the incremental route stored no marker of its own; 1.1's edge stays | met |
+| pins and outline (`make lef-pins-eco`) | equal to 1.1's | 0 differences in 1,414 pins and the size | met |
+| cells added, removed, resized, moved | 32, 0, 0, 0 at most | 32, 0, 0, 0 | met |
+| nets rerouted | at most 88 | 92 | missed |
+| DRC windows with an ECO cell or rerouted net | all drawn | 45 of 45, by the sign-off's draw and seeds 1, 5, 6, 8, 10, 13, 15 and 24, no judged violation | met |
+| `stall+stall_count` | fails on 1.1, passes on the ECO | 15 errors on 1.1, passes | met |
+| equivalence of 1.1's netlist with the change | fails, only at the stall term | not equivalent at the four stall flops alone (tools/logs) | met |
 
 Release 1.1 is commit acee2a0, and it is **signed off**: `make signoff` on
 a clean clone of 71eea60 ended in `SIGNOFF PASS` (28 groups passed) with
@@ -47,7 +89,8 @@ Continuous integration). Open: global routing leaves one M3 gcell
 edge one track over its adjusted capacity (row below); the DRC deck has
 drawn 329 of the die's 360 windows, in the release run and 15 further
 seeds, with no judged violation, and 31 are unchecked; mutants 19, 25, 93
-and 109 survive and wait for the bench to be opened ([doc/verification.rst](doc/verification.rst)).
+and 109 survived its sign-off, and the bench of this branch catches all but
+109 ([doc/verification.rst](doc/verification.rst)).
 
 Release 1.1 changes from 1.0, with the function unchanged:
 
@@ -181,4 +224,19 @@ the hand-off abstract's outline and pins with an earlier release's, `make
 power-groups` splits the cell power by clock group, `make port-slack` reads
 the core-port endpoints' slack from a sign-off run, and `make drc-windows
 DRC_RUNS=<folders>` counts the DRC windows that sign-off runs with `--only
-drc --seed N` drew.
+drc --seed N` drew (with `DRC_NEED=<file>`, it fails while a listed window is
+undrawn).
+
+The stall count ECO of release 1.2 has targets of its own: `make
+stall-eco-source` applies the patch in `eco/` to a copy of the RTL, model,
+bench and design description, `make stall-eco-synth` synthesizes the copy,
+`make stall-eco` edits 1.1's final database into the ECO layout
+(`flow/stall_eco.tcl`), `make stall-eco-sim TEST=<runs>` and `make
+stall-eco-probe` run the patched bench, and `make stall-eco-bench-on-base`
+and `make stall-eco-against-base` run the new bench and the equivalence
+against release 1.1 for the record. `make power-ir-eco`, `make handoff-eco`,
+`make handoff-check-eco`, `make lef-pins-eco`, `make stall-eco-windows` and
+`make picture-eco` do for the ECO layout what their namesakes do for 1.1's.
+`make signoff` runs both sign-off configurations and the own checks on both
+layouts; CI runs the ECO configuration's lock, design and bench groups on
+the patched copy.
