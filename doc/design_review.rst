@@ -575,8 +575,9 @@ weaknesses and the trace control RTL. Nothing was run for it.
      - A bench that watches the gated clocks against the plan's idle
        conditions, and checks that reset reaches the registers behind each
        gate.
-     - the probe bench of the verification plan (Mutants), in the mutant
-       check of the ECO release
+     - ``gates`` of the clock gate bench and ``reset_history`` (the
+       verification plan, Mutant survivors); sign-off's mutant check of both
+       configurations now catches all three (runs/stall_eco.rst)
    * - 3
      - Release 1.1's final global route leaves one M3 gcell edge one track
        over its adjusted capacity, against the flow's own rule of no overflow

@@ -554,7 +554,11 @@ too. Of these runs only that one counts at a release. Each mutant below was
 also made by hand in a copy of the RTL and fails its run in the simulator,
 while the unchanged RTL passes. On the flattened copy of the 1.1 sign-off's
 mutant check, the gates run catches 19, 25 and 93 and the ``reset_history``
-run catches 25, from a start of zeros and from one of ones.
+run catches 25, from a start of zeros and from one of ones. In the sign-off
+mutant check of both configurations on this bench (runs/stall_eco.rst,
+Bench), 19 and 93 were caught by ``gates``, 25 by
+``watchpoints+arbitration``, and 109 survived, with 96.7% of all and 85.0%
+of control mutants caught by the main bench alone.
 
 .. list-table::
    :header-rows: 1

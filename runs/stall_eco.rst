@@ -202,6 +202,38 @@ check flattens the design, and a bench that names the design's own signals
 does not build there (seen in the first sign-off run of the ECO, which was
 stopped).
 
+The bench of 09bddfa, with the tests for 1.1's surviving mutants, ran in
+sign-off's bench groups on both configurations (``--only
+lock,design,bench,coverage,mutants,gatesim``), after the whole sign-off run
+of the ECO below had used the bench before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - bench
+     - lines, branches
+     - mutants caught, all / control
+     - survivor
+     - gate simulation
+   * - ``gabbro_trc`` (1.1)
+     - 16 of 16
+     - 99.65%, 99.15%
+     - 100.0% / 95.0% (96.7% / 85.0% by the main bench alone)
+     - 109
+     - 24 of 24
+   * - ``gabbro_trc_eco``
+     - 16 of 16
+     - 99.65%, 99.15%
+     - 100.0% / 95.0% (96.7% / 85.0%)
+     - 109
+     - 24 of 24
+
+Mutants 19 and 93 were caught by the clock gate bench's ``gates`` run and
+25 by the main bench's ``watchpoints+arbitration`` entry. 109 needs the
+``time_carry`` run, whose counter the flattened copy of the mutant check
+lacks (the verification plan, Mutant survivors).
+
 DRC windows
 -----------
 
