@@ -66,3 +66,5 @@ pins_late20,2288d4e+late limit 20 (not kept),final,2.2,0.0,6.5,0,0,,"capture gat
 pins_one_move,4b23c47,final,10.7,0.0,5.1,1,0,,"(overflow corrected from 0: the final global-routing report has one M3 gcell edge one track over the adjusted capacity, with free tracks) one move up at most for a late capture gate; own checks all pass: idle 2.304 mW (7.3%), single core 5.214 mW (16.6%), sustained 31.480 mW, port registers within 23.5/23.0/5.8 ps at SS, TT clock slew 44.9 ps, SLVT 5.9%, utilization 52.2/62.2%"
 signoff_f70ae4a,f70ae4a,final,12.0,0.0,5.2,0,0,,"make signoff on a clean clone of the unit gate merge (pins moved by the io placer, not a release layout): layout byte for byte that of unit_gates_wp1_margin12; lock, size, design, placement, structure, bench, grid, macros, coverage, crossings, equiv, rtl, lvs, parasitics, slack, corners, drc, mutants, power, gatesim, routing, ir pass; electrical fails on 3 pins of the scan_mode cone (0.64 ns); the clocks and constraint audits had not ended when the work was landed"
 release_1_1,71eea60,final,10.7,0.0,5.1,1,0,17368,"make signoff on a clean clone of 71eea60 (RTL, constraints and flow of 4b23c47; layout byte for byte that of pins_one_move): SIGNOFF PASS, sign-off setup +24.03 ps at SS, hold +4.41 ps at FF; make power-ir: idle 2.304 mW (7.3%), single core 5.214 mW (16.6%), sustained 31.479 mW; IR 1.36/1.59% at 1.25x; port registers within 23.5/18.6/16.9 ps; one M3 gcell edge one track over the adjusted capacity at global routing, 0 router violations"
+stall_eco_first,ebc46e1,final,-39.1,-39.1,5.1,1,0,,"(flow stage before ebc46e1, not committed) stall count ECO on the 1.1 final database with INV, NAND2, AO211 per watchpoint and AO21, AND3 per core: core 0's path from u_regs.wp_ctrl[6] misses setup at SS by 39.1 ps (the four cells take 173 ps); 32 cells, 97 nets rerouted"
+stall_eco,ebc46e1,final,11.1,0.0,5.1,1,0,17371,"make stall-eco (flow figures) and signoff run signoff/gabbro_trc_eco.toml --record: SIGNOFF OPEN, 28 passed, open goals (nets_rerouted 92 against 88); sign-off setup +24.23 ps at SS (core 0's stall flop +32.0), hold +4.41 ps at FF; 32 cells added, 0 removed, resized or moved; overflow is 1.1's M3 edge, the incremental route adds none; make power-ir-eco: idle 2.305, single core 5.216, sustained 31.481 mW; lef-pins 0 differences; DRC: all 45 windows with ECO cells or rerouted nets drawn, 0 judged violations"

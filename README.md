@@ -46,7 +46,7 @@ the table below comes from one build of this branch (`make layout`, `make
 stall-eco`, the ECO configuration's sign-off `signoff run
 signoff/gabbro_trc_eco.toml --record`, `make power-ir-eco` and `make
 lef-pins-eco`). Closed: the ECO's layout passes every sign-off check of its
-configuration but the goal on rerouted nets, and meets its power, setup,
+configuration but the goal on rerouted nets (`SIGNOFF OPEN`), and meets its power, setup,
 pins and DRC targets; the new bench run fails on 1.1 and passes on the ECO;
 the bench catches the survivors 19, 25 and 93 of 1.1's sign-off (the
 configuration's mutant check on both releases leaves 109 alone). Open:
@@ -59,8 +59,8 @@ configuration) have not been made.
 
 | figure (release 1.2) | target | ECO layout | state |
 |---|---|---|---|
-| sign-off of the ECO configuration | `SIGNOFF PASS` | SIGNOFF_ECO_VERDICT | open: `nets_rerouted` |
-| setup at SS, hold at FF, sign-off | at least +6.5 ps, not negative | SIGNOFF_ECO_SLACK | met |
+| sign-off of the ECO configuration | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 passed, 5 not applicable, open: `goals` (`nets_rerouted`); 83 minutes | open |
+| setup at SS, hold at FF, sign-off | at least +6.5 ps, not negative | +24.23 ps (1.1: +24.03), the ECO's own path +32.0 ps at core 0's stall flop (1.1: +62.6); hold +4.41 ps (1.1: +4.41) | met |
 | idle, single core, sustained (`make power-ir-eco`, TT) | at most 3.0, 5.5, 31.6 mW | 2.305, 5.216, 31.481 mW | met |
 | global routing overflow | no more than 1.1's one M3 edge | the incremental route stored no marker of its own; 1.1's edge stays | met |
 | pins and outline (`make lef-pins-eco`) | equal to 1.1's | 0 differences in 1,414 pins and the size | met |
