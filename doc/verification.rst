@@ -643,7 +643,7 @@ one simulation.
      - The stricter rule of counting only bundles with events. Both releases
        fail it (9 errors). The interface document now lists these bundles as
        counted without events, so the run shows how early the stall can come.
-   * - ``gabbro_trc_stall_probe_tb``, ``+seed=1`` to ``3`` (extra bench, RTL only)
+   * - ``gabbro_trc_stall_probe_tb``, ``+seed=1`` to ``3`` (``make stall-eco-probe``, RTL only, in CI)
      - 600 random register writes of WP_CTRL of core 0 (all ten bits) and of
        ``ENABLE`` of source 0, in random cycles among load/store-only and
        branch bundles, in three mixes of traffic and port speed.
@@ -652,7 +652,9 @@ one simulation.
        the bundle in C2 when ``ENABLE`` is set; a load/store-only bundle is
        counted exactly while a watchpoint is enabled, on data, with message
        or a stop; the queue never overflows. It names the design's signals,
-       so it cannot run on a netlist. A copy that leaves the stop out of the
+       so it cannot run on a netlist, nor in the flattened copy of sign-off's
+       mutant check, where it does not build; sign-off does not run it. A copy
+       that leaves the stop out of the
        term and one that reads WP_CTRL a cycle late both fail it.
 
 Code coverage

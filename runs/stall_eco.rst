@@ -11,11 +11,12 @@ is enabled, on data, and sends a message or stops the program trace. We made
 the change as an ECO on release 1.1's routed database, with the 1.1 RTL and
 flow left as they are, so that ``make layout`` still builds 1.1's database.
 
-Every figure below is from the build of commit 6e70a6e and its successors
-on this branch, in one build folder: ``make layout`` (release 1.1, rebuilt
-from its sources), ``make stall-eco``, and sign-off of the ECO configuration
-(``signoff run signoff/gabbro_trc_eco.toml --record``) unless a row says
-otherwise.
+Every figure below is from one build folder of this branch: ``make
+layout`` (release 1.1, rebuilt from its sources), ``make stall-eco`` with the
+stage script of ebc46e1, which has not changed since, and the whole sign-off
+of the ECO configuration (``signoff run signoff/gabbro_trc_eco.toml
+--record``) on f8b2b03, unless a row says otherwise. The bench changed after
+that run (09bddfa); its groups ran again on both configurations (Bench).
 
 Change
 ------
