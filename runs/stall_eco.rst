@@ -124,6 +124,11 @@ Results
      - release 1.1
      - ECO (release 1.2)
      - target
+   * - frozen against 1.1's final DEF: pins, pin order, outline,
+       placement, clock tree
+     -
+     - 0 changes each (sign-off ``frozen``, 5 of 5 items)
+     - no change
    * - cells added, removed, resized, moved
      -
      - 32, 0, 0, 0
