@@ -367,3 +367,15 @@ checksums, written by ``make handoff-list BUILD=build/stall_eco``:
    * - ``gabbro_trc_typical.spef``
      - 110,988,085
      - ``31b2783ced00c44f11bf64f79841b5d0c79f41c57c9eca226dfa233951587207``
+
+Continuous integration
+----------------------
+
+CI now also applies the patch, runs the ECO configuration's lock, design
+and bench groups on the patched copy (``make stall-eco-ci``) and the stall
+probe bench (``make stall-eco-probe``). ``.ci/run`` on a clean clone with an
+empty HOME and only the system's PATH (``env -i PATH=/usr/local/bin:/usr/bin:/bin
+HOME=<empty folder> bash .ci/run``) passed on 5cefe92 in 1,108 s, beside the
+ECO's sign-off run and its bench groups, and on 85efe8f in 1,250 s, beside
+the whole sign-off of release 1.1's configuration. The commits after 85efe8f
+change only documents and records.

@@ -239,4 +239,5 @@ against release 1.1 for the record. `make power-ir-eco`, `make handoff-eco`,
 `make picture-eco` do for the ECO layout what their namesakes do for 1.1's.
 `make signoff` runs both sign-off configurations and the own checks on both
 layouts; CI runs the ECO configuration's lock, design and bench groups on
-the patched copy.
+the patched copy and the stall probe bench (1,108 s for the whole of CI on
+a clean clone of 5cefe92, runs/stall_eco.rst).
