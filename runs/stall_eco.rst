@@ -248,6 +248,11 @@ of the ECO below had used the bench before it:
      - 109
      - 24 of 24
 
+The whole sign-off of release 1.1's configuration then ran on the same
+build with this bench (``signoff run signoff/gabbro_trc.toml --record`` on
+b9d1079): ``SIGNOFF PASS``, 28 passed, 6 not applicable, setup +24.03 ps at
+SS and hold +4.41 ps at FF as in the release run, in 64 minutes.
+
 Mutants 19 and 93 were caught by the clock gate bench's ``gates`` run and
 25 by the main bench's ``watchpoints+arbitration`` entry. 109 needs the
 ``time_carry`` run, whose counter the flattened copy of the mutant check

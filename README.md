@@ -55,7 +55,10 @@ the goal of 88, which stands in `signoff/pending` after five tries; mutant
 109 can be caught only by a run that sets the time counter, which the
 flattened copy of the mutant check does not have; the release runs from a
 clean clone of the 1.2 commit (`make signoff`, then `--release` on the ECO
-configuration) have not been made.
+configuration) have not been made. Release 1.1's configuration, with the
+new bench, ran whole on the same build: `SIGNOFF PASS`, 28 passed, setup
++24.03 ps and hold +4.41 ps as in its release, 100.0% of mutants and 95.0%
+of control mutants caught (64 minutes, on b9d1079's sources).
 
 | figure (release 1.2) | target | ECO layout | state |
 |---|---|---|---|
