@@ -250,7 +250,7 @@ of the ECO below had used the bench before it:
 
 The whole sign-off of release 1.1's configuration then ran on the same
 build with this bench (``signoff run signoff/gabbro_trc.toml --record`` on
-b9d1079): ``SIGNOFF PASS``, 28 passed, 6 not applicable, setup +24.03 ps at
+85efe8f): ``SIGNOFF PASS``, 28 passed, 6 not applicable, setup +24.03 ps at
 SS and hold +4.41 ps at FF as in the release run, in 64 minutes.
 
 Mutants 19 and 93 were caught by the clock gate bench's ``gates`` run and

@@ -58,7 +58,7 @@ clean clone of the 1.2 commit (`make signoff`, then `--release` on the ECO
 configuration) have not been made. Release 1.1's configuration, with the
 new bench, ran whole on the same build: `SIGNOFF PASS`, 28 passed, setup
 +24.03 ps and hold +4.41 ps as in its release, 100.0% of mutants and 95.0%
-of control mutants caught (64 minutes, on b9d1079's sources).
+of control mutants caught (64 minutes, on 85efe8f's sources).
 
 | figure (release 1.2) | target | ECO layout | state |
 |---|---|---|---|
