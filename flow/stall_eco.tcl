@@ -7,9 +7,10 @@
 # flops, and the stall logic takes it through a gate with ENABLE. We give
 # that gate a new term whose access input is gated by the watchpoint term,
 # and leave the old AND3 to its other loads. Eight cells a core, found by
-# query, placed in the free sites next to their pins and routed alone. In
-# some cores the term reaches the stall logic at two pins; both move. The
-# clock tree and every placed cell stay where they are.
+# query, placed in free sites that no other wiring crosses, and routed with
+# every other net's wiring held as it is. In some cores the term reaches the
+# stall logic at two pins; both move. The clock tree and every placed cell
+# stay where they are.
 source [file join [file dirname [info script]] settings.tcl]
 
 load_libraries
@@ -278,8 +279,7 @@ for {set core 0} {$core < $cores} {incr core} {
   }
 }
 
-# Each new cell starts at the mean place of the cells on its nets, then
-# the rows are legalized with every other cell locked.
+# Each new cell starts at the mean place of the cells on its nets.
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $added {
     set xs {}
@@ -306,20 +306,201 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legal sites for the new cells. The router may not move another net's
+# wires (see the routing below), so a new cell goes only where no other
+# net has wiring on M1 or M2, or a via to them, over its box: its pins can
+# then be reached without pushing a neighbour aside. Each cell takes the
+# free site, within a window around the mean place of the cells on its
+# nets, that gives its nets the least wire length; no placed cell moves.
+# Sites chosen by distance to the mean place instead left core 0's new path
+# 1.3 ps short of the clock at the flow's extraction.
+set search_x 6000
+set search_y 3000
+set access_layers {M1 M2}
+
+proc box_overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc rect_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# other nets' wiring on the access layers inside the windows
+set windows {}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  lappend windows [list [expr {$x - $search_x}] [expr {$y - $search_y}] \
+    [expr {$x + $search_x + [[$inst getMaster] getWidth]}] \
+    [expr {$y + $search_y + [[$inst getMaster] getHeight]}]]
+}
+set access_shapes {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set wire_box [rect_of [$wire getBBox]]
+  set near 0
+  foreach window $windows {
+    if {[box_overlaps $wire_box $window]} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    foreach layer $layers {
+      if {$layer in $access_layers} {
+        lappend access_shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        break
+      }
+    }
   }
 }
-# Two free sites on each side leave the new pins room for their vias, so
-# that fewer neighbours' wires are pushed aside (see the routing below).
-set_placement_padding -instances [lmap inst $added {$inst getName}] -left 2 -right 2
-detailed_placement
-set_placement_padding -instances [lmap inst $added {$inst getName}] -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# placed cells by row
+set rows {}
+foreach row [$block getRows] {
+  lappend rows $row
+}
+set cell_boxes {}
+foreach inst [$block getInsts] {
+  if {$inst ni $added && [$inst isPlaced]} {
+    set box [rect_of [$inst getBBox]]
+    foreach window $windows {
+      if {[box_overlaps $box $window]} {
+        lappend cell_boxes $box
+        break
+      }
+    }
+  }
+}
+
+# the centres of the other cells on a cell's nets, one list a net
+proc net_peers {inst} {
+  set peers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set points {}
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer ne $inst} {
+        set box [$peer getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $points] > 0} {
+      lappend peers $points
+    }
+  }
+  return $peers
+}
+
+# half-perimeter wire length of a cell's nets with its centre at x y
+proc wire_length {peers x y} {
+  set total 0
+  foreach points $peers {
+    set x0 $x
+    set x1 $x
+    set y0 $y
+    set y1 $y
+    foreach point $points {
+      lassign $point px py
+      set x0 [expr {min($x0, $px)}]
+      set x1 [expr {max($x1, $px)}]
+      set y0 [expr {min($y0, $py)}]
+      set y1 [expr {max($y1, $py)}]
+    }
+    incr total [expr {$x1 - $x0 + $y1 - $y0}]
+  }
+  return $total
+}
+
+# A second pass places each cell again with all the others in place.
+set own_boxes {}
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst $added {
+    lassign [$inst getLocation] want_x want_y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set peers [net_peers $inst]
+    set others [dict remove $own_boxes $inst]
+    set candidates {}
+    foreach row $rows {
+      lassign [$row getOrigin] row_x row_y
+      if {abs($row_y - $want_y) > $search_y} {
+        continue
+      }
+      set site [[$row getSite] getWidth]
+      set count [$row getSiteCount]
+      set first [expr {max(0, ($want_x - $search_x - $row_x) / $site)}]
+      set last [expr {min($count - $width / $site, ($want_x + $search_x - $row_x) / $site)}]
+      for {set i $first} {$i <= $last} {incr i} {
+        set x [expr {$row_x + $i * $site}]
+        lappend candidates [list [wire_length $peers [expr {$x + $width / 2}] \
+          [expr {$row_y + $height / 2}]] $x $row_y $row]
+      }
+    }
+    set best {}
+    array unset blocked
+    foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $candidates]]] {
+      lassign $candidate cost x y row
+      if {![info exists blocked($row)]} {
+        set row_box [rect_of [$row getBBox]]
+        set blocked($row) {}
+        foreach box [concat $cell_boxes [dict values $others] $access_shapes] {
+          if {[box_overlaps $box $row_box]} {
+            lappend blocked($row) $box
+          }
+        }
+      }
+      set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+      set free 1
+      foreach other $blocked($row) {
+        if {[box_overlaps $box $other]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $cost $x $y [$row getOrient]]
+        break
+      }
+    }
+    if {[llength $best] == 0} {
+      error "stall eco: no free site without other wiring near [$inst getName]"
+    }
+    lassign $best cost x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set own_boxes $inst [rect_of [$inst getBBox]]
+    if {$pass == 1} {
+      puts "stall eco: [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}],\
+ nets [expr {$cost / 1000.0}] um"
+    }
+  }
 }
 check_placement -verbose
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -361,16 +542,65 @@ puts $handle [join [lsort $touched] \n]
 close $handle
 
 # Only the touched nets are routed again: the global route keeps every other
-# net's guides. The detailed router loads the wires that it finds but may
-# move them to make way. Without the placement padding above it moved nine
-# neighbours, a clock leaf among them, and neither dont_touch on the other
-# nets nor routing the touched nets first changed that. With two free sites
-# beside each new cell it moves four; with four it moved nine again.
+# net's guides. The detailed router loads the wires that it finds but moves
+# some of them to make way for the new ones (nine neighbours with the cells
+# at the nearest free sites, four with two free sites beside each new cell),
+# and neither dont_touch on the other nets nor routing the touched nets first
+# stops that. So while it runs, every other routed net is held: its wire is
+# taken off the net and kept, and the net gets special wiring of the same
+# shapes, which the router keeps as it is and routes around. Afterwards the
+# special wiring goes and each net gets its own wire back, unchanged.
 global_route -end_incremental -congestion_report_file $folder/congestion.rpt
+
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set box [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+        [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+        [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  return [list $net $wire $swire]
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend held [hold_net $net]
+  }
+}
+puts "stall eco: [llength $held] routed nets held as they are"
+
 detailed_route -output_drc $folder/drc.rpt -first_nets $touched \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+
+foreach item $held {
+  lassign $item net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+}
+foreach name $touched {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    error "stall eco: $name was not routed"
+  }
+}
 set handle [open $folder/drc.rpt]
 set violations [regexp -all {violation type} [read $handle]]
 close $handle
