@@ -306,8 +306,8 @@ $(STALL_ECO_DIR)/syn/inputs.sha: FORCE $(STALL_ECO_SOURCE)/patched
 	$(call stamp,$(STALL_ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(MACRO_LIBS),\
 	  '$(shell $(SYNTH_TOOL) --version)' 'parameters $(SYNTH_PARAMETER_WORDS)' 'dont_use $(DONT_USE)' 'gate $(CLOCK_GATE_CELL)' 'slvt $(SLVT_MAX_PCT)')
 
-$(STALL_ECO_NETLIST): SYN_DIR := $(STALL_ECO_DIR)/syn
-$(STALL_ECO_NETLIST): RTL := $(STALL_ECO_RTL)
+$(STALL_ECO_NETLIST): private SYN_DIR := $(STALL_ECO_DIR)/syn
+$(STALL_ECO_NETLIST): private RTL := $(STALL_ECO_RTL)
 $(STALL_ECO_NETLIST): $(STALL_ECO_DIR)/syn/inputs.sha
 	$(synthesize)
 
