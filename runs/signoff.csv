@@ -36,8 +36,8 @@ gabbro_trc_eco,exceptions,18
 gabbro_trc_eco,hold_slack_ns,0.004414
 gabbro_trc_eco,max_delays_ns,0.8
 gabbro_trc_eco,period_ns,0.8
-gabbro_trc_eco,power_mw,39.2059
-gabbro_trc_eco,setup_slack_ns,0.024234
+gabbro_trc_eco,power_mw,39.207
+gabbro_trc_eco,setup_slack_ns,0.024529
 gabbro_trc_eco,synth_cells,80540
 gabbro_trc_eco,timed_endpoints,120792
-gabbro_trc_eco,wire_length_um,633343
+gabbro_trc_eco,wire_length_um,633286
