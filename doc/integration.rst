@@ -349,10 +349,14 @@ For chip integration:
   (``make lef-pins-eco``: 1,414 pins, 0 differences).
 - No register was added or removed and the clock tree is 1.1's, so the
   scan chains, the reset behaviour and the clock arrivals stay. The
-  arrivals of the 1.2 views differ from 1.1's by 0.02 ps at most.
+  arrivals of the 1.2 views differ from 1.1's by 0.04 ps at most
+  (``trace_clk`` at SS, 266.73 against 266.69 ps). The tree's cells and
+  wires are 1.1's, so the difference comes from the extracted parasitics
+  of the new wiring near them; it was not traced net by net.
 - The netlist, GDS, SPEF and Liberty views are new: 32 cells were added
-  in the trace control of the four cores, and 92 nets were routed again.
-  The port timing budgets are unchanged.
+  in the trace control of the four cores, and the 88 nets of the change
+  were routed again; every other net keeps its wires. The port timing
+  budgets are unchanged.
 
 Hand-off views
 --------------

@@ -558,7 +558,12 @@ run catches 25, from a start of zeros and from one of ones. In the sign-off
 mutant check of both configurations on this bench (runs/stall_eco.rst,
 Bench), 19 and 93 were caught by ``gates``, 25 by
 ``watchpoints+arbitration``, and 109 survived, with 96.7% of all and 85.0%
-of control mutants caught by the main bench alone.
+of control mutants caught by the main bench alone. The same held in the
+release 1.2 clone's ``make signoff`` on both configurations. The
+``--release`` run of the ECO configuration counts the main bench alone, so
+it lists 19, 93 and 109 as survivors (96.7% of all and 90.0% of control
+mutants caught, against bars of 85% and 70%): 19 and 93 are caught only by
+the clock gate bench's ``gates`` run, and 109 only by ``time_carry``.
 
 .. list-table::
    :header-rows: 1

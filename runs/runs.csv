@@ -68,3 +68,4 @@ signoff_f70ae4a,f70ae4a,final,12.0,0.0,5.2,0,0,,"make signoff on a clean clone o
 release_1_1,71eea60,final,10.7,0.0,5.1,1,0,17368,"make signoff on a clean clone of 71eea60 (RTL, constraints and flow of 4b23c47; layout byte for byte that of pins_one_move): SIGNOFF PASS, sign-off setup +24.03 ps at SS, hold +4.41 ps at FF; make power-ir: idle 2.304 mW (7.3%), single core 5.214 mW (16.6%), sustained 31.479 mW; IR 1.36/1.59% at 1.25x; port registers within 23.5/18.6/16.9 ps; one M3 gcell edge one track over the adjusted capacity at global routing, 0 router violations"
 stall_eco_first,ebc46e1,final,-39.1,-39.1,5.1,1,0,,"(flow stage before ebc46e1, not committed) stall count ECO on the 1.1 final database with INV, NAND2, AO211 per watchpoint and AO21, AND3 per core: core 0's path from u_regs.wp_ctrl[6] misses setup at SS by 39.1 ps (the four cells take 173 ps); 32 cells, 97 nets rerouted"
 stall_eco,ebc46e1,final,11.1,0.0,5.1,1,0,17371,"make stall-eco (flow figures) and signoff run signoff/gabbro_trc_eco.toml --record: SIGNOFF OPEN, 28 passed, open goals (nets_rerouted 92 against 88); sign-off setup +24.23 ps at SS (core 0's stall flop +32.0), hold +4.41 ps at FF; 32 cells added, 0 removed, resized or moved; overflow is 1.1's M3 edge, the incremental route adds none; make power-ir-eco: idle 2.305, single core 5.216, sustained 31.481 mW; lef-pins 0 differences; DRC: all 45 windows with ECO cells or rerouted nets drawn, 0 judged violations"
+stall_eco_held,a2792ec,final,11.5,0.0,5.1,1,0,17371,"make stall-eco (flow figures) with every other net's wiring held as special wiring during detailed routing and the new cells on free sites without other M1/M2 wiring, chosen by wire length; 88 nets rerouted (the change's own), 32 cells added, 0 removed, resized or moved; ECO paths +15.2 ps (core 0), +59.4, +72.6, +117.8; release clone of 0abb128: make signoff SIGNOFF PASS on gabbro_trc_eco (29 passed, setup +24.53 ps at SS, core 0 stall flop +26.6, hold +4.41 ps at FF); make power-ir-eco idle 2.305, single core 5.216, sustained 31.482 mW; lef-pins 0 differences; DRC: all 46 windows with ECO cells or rerouted nets drawn, 0 judged violations"

@@ -11,12 +11,13 @@ is enabled, on data, and sends a message or stops the program trace. We made
 the change as an ECO on release 1.1's routed database, with the 1.1 RTL and
 flow left as they are, so that ``make layout`` still builds 1.1's database.
 
-Every figure below is from one build folder of this branch: ``make
-layout`` (release 1.1, rebuilt from its sources), ``make stall-eco`` with the
-stage script of ebc46e1, which has not changed since, and the whole sign-off
-of the ECO configuration (``signoff run signoff/gabbro_trc_eco.toml
---record``) on f8b2b03, unless a row says otherwise. The bench changed after
-that run (09bddfa); its groups ran again on both configurations (Bench).
+Unless a row or paragraph says otherwise, every figure below is from the
+clean clone of 0abb128 in which ``make signoff`` signed off both
+configurations (runs/signoff.rst, Release 1.2), and from ``make
+power-ir-eco``, ``make handoff-eco``, ``make handoff-check-eco``, ``make
+lef-pins-eco``, ``make stall-eco-windows`` and ``make
+stall-eco-bench-on-base`` in the same clone. Release 1.2 is aa0e109, which
+adds only that run's ``runs/signoff.csv``.
 
 Change
 ------
@@ -73,42 +74,63 @@ inverting cells above take 119 ps on the same path.
 Placement and routing
 ---------------------
 
-Fill is taken out, each new cell starts at the mean place of the cells on
-its nets, and the rows are legalized with every other cell locked, so no
-placed cell moves (largest move of a new cell 1.6 um). The nets whose pins
-changed lose their wires, the global route takes them in an incremental
-pass that keeps every other net's guides, and the detailed router routes
-them (8, 1 and 1 violations in its first passes, then none). Fill goes back
-in, the supplies are connected and the views are written.
+Fill is taken out and each new cell starts at the mean place of the cells
+on its nets. The nets whose pins changed lose their wires, and the global
+route takes them in an incremental pass that keeps every other net's guides.
+Fill goes back in after routing, the supplies are connected and the views
+are written. No placed cell moves and the clock tree is not rebuilt.
 
 The detailed router loads the wires that it finds but moves some of them to
-make way. The goal of 88 rerouted nets was missed:
+make way for the new ones, and the first tries missed the goal of 88
+rerouted nets:
 
 .. list-table::
    :header-rows: 1
 
-   * - try
+   * - try (stage script)
      - nets rerouted
      - neighbours moved
-   * - cells at the nearest free sites
+   * - rows legalized with every other cell locked, cells at the nearest
+       free sites
      - 97
      - 9, a clock leaf net among them
-   * - every other net held as dont_touch
+   * - the same, every other net held as dont_touch
      - 97
      - the same 9
-   * - the changed nets routed first (``-first_nets``)
+   * - the same, the changed nets routed first (``-first_nets``)
      - 97
      - the same 9
-   * - two free sites beside each new cell
+   * - two free sites beside each new cell (85efe8f)
      - 92
      - 4, no clock net
    * - four free sites beside each new cell
      - 97
      - 9 others
+   * - every other net's wiring held, cells on sites that no other wiring
+       crosses (a2792ec)
+     - 88
+     - none
 
-The ECO keeps two free sites, and the miss stands in signoff/pending. The
-four neighbours (``_032797_``, ``_044569_``, ``net10857``, ``net9371``) keep
-their pins and took small detours of their wires on M2 and M3.
+Of the four neighbours of the 92-net try, two (``net10857``, ``net9371``)
+ran on M2 over the OA211 cell of cores 3 and 2, whose pins the router could
+reach only by moving them; the other two (``_032797_``, ``_044569_``) lay
+one track or one line end from the new branches of two valid flop nets on
+M3. The stage now holds every other routed net while the detailed router
+runs: its wire is taken off the net and kept, and the net gets special
+wiring of the same shapes, which the router keeps and routes around (100,198
+nets). Afterwards the special wiring goes and each net gets its own wire
+back. Held that way, the two M2 wires over the OA211 cells left 7 spacing
+and end-of-line violations at core 2's cell, so the new cells also keep off
+other nets' wiring: each takes a free site, within 6 um across and 3 um up
+or down of its mean place, over which no other net has wiring or a via on
+M1 or M2. Of those sites the stage takes the one that gives the cell's nets
+the least half-perimeter wire length, in two passes over the 32 cells;
+taking the site nearest the mean place instead left core 0's new path 1.3
+ps short at the flow's extraction. The detailed router then found 7
+violations in its first pass and none in the second, and the DEF's wiring differs
+from 1.1's only on the 88 nets of the change (``make stall-eco-windows``).
+The clean clone of 0abb128 built the same DEF and netlist, byte for byte,
+as the working build.
 
 The incremental global route stored no congestion marker of its own; the one
 marker in its report is 1.1's overflowed M3 gcell edge, which the frozen base
@@ -132,27 +154,30 @@ Results
    * - cells added, removed, resized, moved
      -
      - 32, 0, 0, 0
-     - 32, 0, 0, 0 at most
+     - 32, 0, 0, 0 at most (met)
    * - nets rerouted
      -
-     - 92
-     - 88 at most (missed)
-   * - sign-off (``signoff run signoff/gabbro_trc_eco.toml --record``)
-     - ``SIGNOFF PASS``, 29 passed (``--release``)
-     - ``SIGNOFF OPEN``, 28 passed, 5 not applicable, open: ``goals``
-       (``nets_rerouted``); 83 minutes
+     - 88, the change's own; every other net's wiring is 1.1's
+     - 88 at most (met)
+   * - sign-off in ``make signoff`` (``--record``)
+     - ``SIGNOFF PASS``, 28 passed, 6 not applicable; 3,281 s
+     - ``SIGNOFF PASS``, 29 passed, 5 not applicable; 3,176 s
+     - ``SIGNOFF PASS``
+   * - ``--release`` on the ECO configuration
+     - (release 1.1: ``SIGNOFF PASS``, 29 passed)
+     - ``SIGNOFF PASS``, 30 passed, 4 not applicable; 3,209 s
      - ``SIGNOFF PASS``
    * - setup at SS, hold at FF, sign-off
      - +24.03 ps, +4.41 ps
-     - +24.23 ps, +4.41 ps
+     - +24.53 ps, +4.41 ps
      - at least +6.5 ps, not negative
    * - setup at SS into the stall flops, sign-off (cores 0 to 3)
      - +62.6, +61.5, +69.3, +59.4 ps
-     - +32.0 (from ``u_regs.wp_ctrl[6]``), +61.6, +69.9, +59.4 ps
+     - +26.6 (from ``u_regs.wp_ctrl[6]``), +61.4, +70.9, +59.3 ps
      -
    * - setup at SS, flow extraction, worst / ECO paths
      - +10.7 ps
-     - +11.1 ps / +16.4 ps (core 0), +48.0, +74.6, +115.8 (cores 3, 2, 1)
+     - +11.5 ps / +15.2 ps (core 0), +59.4, +72.6, +117.8 (cores 3, 2, 1)
      -
    * - hold at FF, flow extraction
      - +5.1 ps
@@ -163,8 +188,8 @@ Results
      - 0, 0
      -
    * - idle, single core, sustained (``make power-ir-eco``)
-     - 2.304, 5.214, 31.479 mW
-     - 2.305, 5.216, 31.481 mW
+     - 2.304, 5.214, 31.480 mW
+     - 2.305, 5.216, 31.482 mW
      - 3.0, 5.5, 31.6 mW at most
    * - IR drop at 1.25 times full load, VDD / VSS
      - 1.36%, 1.59%
@@ -174,20 +199,21 @@ Results
      - 1,414 pins
      - 0 differences
      - none
-   * - clock arrival at SS, ``trace_clk`` / ``reg_clk``
+   * - clock arrival at SS, ``trace_clk`` / ``reg_clk`` (hand-off views)
      - 266.69 / 50.16 ps
-     - 266.71 / 50.16 ps
+     - 266.73 / 50.16 ps
      -
-   * - own checks on the layout (``make -k own-checks`` with the ECO's views)
+   * - own checks on the layout (``make -k own-checks`` with the ECO's views,
+       in ``make signoff``)
      - all pass
      - all pass: 16 chains shift, no unknown control output after reset,
-       SLVT 6.0% of 98,458 cells, port registers within 23.6, 18.6 and
-       16.9 ps at SS, TT and FF, power ratios 7.3% and 16.6%, IR drop 1.36%
-       and 1.59%
+       SLVT 6.0% of 98,458 cells, port skew within its limit at SS, TT and
+       FF, power ratios 7.3% and 16.6%, IR drop 1.36% and 1.59%
      -
    * - run time
-     - ``make layout`` from synthesis about 10.5 minutes
-     - ``make stall-eco`` 51 s (17:18:15 to 17:19:06, GDS included)
+     - ``make layout`` from synthesis about 10.5 minutes (an earlier build)
+     - ``make stall-eco`` 43 s in the working build (edits, routing and
+       fill 19 s), GDS included
      -
 
 Equivalence
@@ -221,10 +247,9 @@ check flattens the design, and a bench that names the design's own signals
 does not build there (seen in the first sign-off run of the ECO, which was
 stopped).
 
-The bench of 09bddfa, with the tests for 1.1's surviving mutants, ran in
-sign-off's bench groups on both configurations (``--only
-lock,design,bench,coverage,mutants,gatesim``), after the whole sign-off run
-of the ECO below had used the bench before it:
+The bench, with the tests for 1.1's surviving mutants, has not changed
+since 09bddfa. In the whole runs of both configurations in the release
+clone's ``make signoff`` it gave:
 
 .. list-table::
    :header-rows: 1
@@ -248,27 +273,51 @@ of the ECO below had used the bench before it:
      - 109
      - 24 of 24
 
-The whole sign-off of release 1.1's configuration then ran on the same
-build with this bench (``signoff run signoff/gabbro_trc.toml --record`` on
-85efe8f): ``SIGNOFF PASS``, 28 passed, 6 not applicable, setup +24.03 ps at
-SS and hold +4.41 ps at FF as in the release run, in 64 minutes.
+Before the release runs, the bench groups of both configurations gave the
+same figures on the bench of 09bddfa (``--only
+lock,design,bench,coverage,mutants,gatesim``), and release 1.1's
+configuration ran whole on the working build with it (85efe8f:
+``SIGNOFF PASS``, 28 passed, setup +24.03 ps and hold +4.41 ps, in 64
+minutes).
 
 Mutants 19 and 93 were caught by the clock gate bench's ``gates`` run and
-25 by the main bench's ``watchpoints+arbitration`` entry. 109 needs the
+25 by the main bench's ``watchpoints+arbitration`` entry. The ``--release``
+run counts the main bench alone, and there 19, 93 and 109 survive (96.7% of
+all and 90.0% of control mutants caught). 109 needs the
 ``time_carry`` run, whose counter the flattened copy of the mutant check
 lacks (the verification plan, Mutant survivors).
 
 DRC windows
 -----------
 
-The ECO's cells and its 92 rerouted nets lie in 45 of the die's 360 DRC
+The ECO's cells and its 88 rerouted nets lie in 46 of the die's 360 DRC
 windows (``make stall-eco-windows``). The draw of each seed does not depend
-on the layout (seeds 5 and 8 drew the same windows on 1.1 and on the ECO),
-so the seeds were picked from 1.1's runs: 1, 5, 6, 8, 10, 13 and 15 with the
-sign-off run's own draw cover 44 of them. Window (3, 11), which holds part of
-``_026408_`` and ``eco_stall1_no_bundle``, was never drawn in 1.1's 16
-draws; seeds 17 to 23 missed it and seed 24 drew it. All eight seeded runs
-found no judged violation.
+on the layout (seeds 5 and 8 drew the same windows on 1.1 and on the first
+ECO layout), so the seeds of the first ECO layout's runs served again: the
+sign-off run's own draw with seeds 1, 5, 6, 8, 10, 13, 15 and 24 covers all
+46, and each of the eight seeds draws at least one of them that no other
+does. The eight seeded runs (``signoff run signoff/gabbro_trc_eco.toml
+--only drc --seed N -j 3``) ran on the layout of a2792ec in the working
+build, whose DEF and netlist the release clone rebuilt byte for byte; each
+passed with no judged violation (71,584 to 76,254 markers in 13 to 15 rules
+that stock blocks break too, which the deck does not judge), and so did the
+draw of the release clone's ``make signoff`` (74,412 markers in 15 rules). ``make
+drc-windows DRC_NEED=build/stall_eco/drc_windows_needed.txt`` over the
+folder of that ``make signoff`` run and the eight:
+
+::
+
+   build/signoff/gabbro_trc_eco (release clone): 72 windows, 72 not drawn before, 72 of 360 drawn so far
+   build/drc_eco12b/s1: 72 windows, 58 not drawn before, 130 of 360 drawn so far
+   build/drc_eco12b/s5: 72 windows, 40 not drawn before, 170 of 360 drawn so far
+   build/drc_eco12b/s6: 72 windows, 31 not drawn before, 201 of 360 drawn so far
+   build/drc_eco12b/s8: 72 windows, 30 not drawn before, 231 of 360 drawn so far
+   build/drc_eco12b/s10: 72 windows, 21 not drawn before, 252 of 360 drawn so far
+   build/drc_eco12b/s13: 72 windows, 14 not drawn before, 266 of 360 drawn so far
+   build/drc_eco12b/s15: 72 windows, 14 not drawn before, 280 of 360 drawn so far
+   build/drc_eco12b/s24: 72 windows, 8 not drawn before, 288 of 360 drawn so far
+   windows drawn: 288 of 360
+   needed windows drawn: 46 of 46
 
 Hand-off views
 --------------
@@ -277,7 +326,7 @@ Hand-off views
 handoff-check-eco`` read every one back (``handoff_check: PASS``). Their sizes and
 checksums, written by ``make handoff-list BUILD=build/stall_eco``:
 
-.. Generated by scripts/handoff_list.py from handoff/ of commit c5bdff7.
+.. Generated by scripts/handoff_list.py from handoff/ of commit 0abb128.
 
 .. list-table::
    :header-rows: 1
@@ -286,8 +335,8 @@ checksums, written by ``make handoff-list BUILD=build/stall_eco``:
      - bytes
      - SHA-256
    * - ``gabbro_trc.gds``
-     - 156,689,330
-     - ``69c0eb04cc73657304e99d65fdb93011f8ad20f7f96f53feb5ae8ff1d26614c3``
+     - 156,660,136
+     - ``7d6af3fe0e98da7b997df86a9943e0ff4199cbc408fba264b4e3cdb025ff044e``
    * - ``gabbro_trc.lef``
      - 231,280
      - ``8d5548ad7193870d5fadd1baadc2e06b5def46c419d073ae5d87e99d9fc446b0``
@@ -295,32 +344,32 @@ checksums, written by ``make handoff-list BUILD=build/stall_eco``:
      - 14,236,923
      - ``782822f79e2eeec599dec4f33486febccf8634b0661ec462f5b1d41ce553c4e6``
    * - ``gabbro_trc_fast.spef``
-     - 110,988,222
-     - ``a72f185b3f7616a7c5a4c5fb7f42b4287a76c3de973b708833641b4108b58303``
+     - 111,020,060
+     - ``54fb903c53da910973b945477562f27a4e4a6d3c43d70c992b8c12ae39430ab6``
    * - ``gabbro_trc_func.sdc``
      - 4,725
      - ``8e981bd2fb92696b4a5ef944f1aa848c15a50055312ced5d924830ccdc85eac3``
    * - ``gabbro_trc_func_fast.arrival``
      - 134
-     - ``a7092e926daa67b8eaaabd822003123cac723c70a64ead472dc21787c0d546bb``
+     - ``e1c8a56321d9146d3b00c7526ba87a87aef91666bd4b2ea25f32d4dc2314590f``
    * - ``gabbro_trc_func_fast.lib``
-     - 3,686,655
-     - ``eb412ab2c6d77f94cc8289a016d8bcd85d33975d33eba01cf51f49481b2b07ea``
+     - 3,686,594
+     - ``4d97c9c99a3245010119aee574e3eb7f3f14de634b0754b8dcb9060a5d6983e3``
    * - ``gabbro_trc_func_resolved.sdc``
-     - 735,539
-     - ``4e3db6d0c89e3e18ae18aea9e96c0d68ee1b92f3dc90e002c4bf6dc75b11fb8c``
+     - 693,555
+     - ``1f56d59742f3389adfbd76c2f6428f9f95b7bc021f40a5827158812fff80cc8b``
    * - ``gabbro_trc_func_slow.arrival``
      - 134
-     - ``35867944ebc0993f5ef80128327af877d4c1554a40e2590d620bb6608d322adb``
+     - ``b510af361b070fece982e5abef3628f789b8a1c95652982b2b51358fc0a1efe6``
    * - ``gabbro_trc_func_slow.lib``
-     - 3,776,045
-     - ``f6d392cd649ea8912337eda1f4318f4a5f22bf710b7591f3cf749be46e477675``
+     - 3,776,237
+     - ``220c55721dc93915e124505acc5a8650f937c69346bffbef01b40312b5f22dc8``
    * - ``gabbro_trc_func_typical.arrival``
      - 137
-     - ``75693b369a01c3d6191e7dc42758ed97e1ca71275184b2f063a815d18a22d8de``
+     - ``ea28d7bfefd53eb75f9ee455c0dbf2cdd7e055b9333ebfb2e564e7d9d4bf17ba``
    * - ``gabbro_trc_func_typical.lib``
-     - 3,708,409
-     - ``0d77a32b69a8ce438003c30dcf3944b1c0bf9e854b251ec0fa9b922110472a65``
+     - 3,707,979
+     - ``5c82fd44122258787ed165e17dcc06e42fd4dfca5ac056a23cd548cc4d290447``
    * - ``gabbro_trc_model_func_fast.sdc``
      - 4,744
      - ``d8cef755fcad838b22c4a5470c4d2e4d7e238967930de1a906f4cec5095c3ddb``
@@ -347,31 +396,31 @@ checksums, written by ``make handoff-list BUILD=build/stall_eco``:
      - ``f75bb0156a4825422b7cc0d2341839167237392e9dffe665429e7d58deddacee``
    * - ``gabbro_trc_shift_fast.arrival``
      - 135
-     - ``81dd0015f0fcac19e53bbbf44e7fb0cf1a0029f1545dfeb751f690123aa3be41``
+     - ``e4fa70d858a9a2657964dfd27a7a35012d4ea122852383314e20e2a3c0676d55``
    * - ``gabbro_trc_shift_fast.lib``
-     - 3,725,140
-     - ``bf3efba0d96e3000bee28174a7ea8ff65aa02f26bfb0e22e618de304fe19ab0e``
+     - 3,725,043
+     - ``73a087de143f1c9f14835dcc41065a3baebe4784648a5eb749032f0409f8f46b``
    * - ``gabbro_trc_shift_resolved.sdc``
-     - 741,821
-     - ``1431fecc28cb8804bd78524e74448f84da459293c33ecdd5a90f6eeacd679c61``
+     - 699,357
+     - ``2b8a890810dd63561a74197c0937d07dd83e4be3257a017b2b7e367083201541``
    * - ``gabbro_trc_shift_slow.arrival``
      - 135
-     - ``7ba9c30bc409bc82878c9fb2cbfd8daf042046ad3b8d07cfd22b9687d466da35``
+     - ``db1a464d8afb6014f91c0b70c09de8bfdb6b77738bee2936e8c71dfeb87724a2``
    * - ``gabbro_trc_shift_slow.lib``
-     - 3,814,756
-     - ``f4d00318db8cedc777b52638c4016837be1ad0206f9ef35a6c4f2248a1a41948``
+     - 3,814,993
+     - ``03fdfaee90e3ea3d141666b85a23595f7acb3258d32ca6fdfd13593f971c7b0f``
    * - ``gabbro_trc_shift_typical.arrival``
      - 138
-     - ``899d32e49295ef5851b5278473c98ad7317f9e044ce6039bbd2697371e0ba924``
+     - ``d7bbc99092cc6887f37d6a5dd8789acc667dd643c4d1236cb3229f7bcf893d2e``
    * - ``gabbro_trc_shift_typical.lib``
-     - 3,747,182
-     - ``a6a327692e8ffc7026d3fe0920af2d6831f76be7624e834b5ec1b98fe4910eb7``
+     - 3,746,760
+     - ``3d7ba5913b2b94c658165b86588988437e6a8c69dcfd5d8979fa09b2edc24a84``
    * - ``gabbro_trc_slow.spef``
-     - 110,988,039
-     - ``99386f142c1881c600291f4cbafc5d2554228c1619ecc46de28c1d9b62d83837``
+     - 111,019,877
+     - ``8b251564441fa6a124efb204d779adf21b1bd8cd1065cf63c60ede657a0ebc4f``
    * - ``gabbro_trc_typical.spef``
-     - 110,988,085
-     - ``31b2783ced00c44f11bf64f79841b5d0c79f41c57c9eca226dfa233951587207``
+     - 111,019,923
+     - ``0feacf7998724bad8201e587c3492c6b1e83731d92d7781cd542c38e1b531486``
 
 Continuous integration
 ----------------------
@@ -380,7 +429,8 @@ CI now also applies the patch, runs the ECO configuration's lock, design
 and bench groups on the patched copy (``make stall-eco-ci``) and the stall
 probe bench (``make stall-eco-probe``). ``.ci/run`` on a clean clone with an
 empty HOME and only the system's PATH (``env -i PATH=/usr/local/bin:/usr/bin:/bin
-HOME=<empty folder> bash .ci/run``) passed on 5cefe92 in 1,108 s, beside the
-ECO's sign-off run and its bench groups, and on 85efe8f in 1,250 s, beside
-the whole sign-off of release 1.1's configuration. The commits after 85efe8f
-change only documents and records.
+HOME=<empty folder> bash .ci/run``) passed on 5cefe92 in 1,108 s and on
+85efe8f in 1,250 s, and on 0abb128, the code of release 1.2, in 667 s
+(00:01:34 to 00:12:41 UTC, exit status 0), beside the whole sign-off of
+release 1.1's configuration in the release clone. The commits after 0abb128
+change only records and documents.

@@ -25,53 +25,59 @@ repository carries no tags, so this table is the record.
 |---|---|---|---|
 | 1.0 | 13479f3 | `make signoff`, then `signoff run signoff/gabbro_trc.toml --release`, both `SIGNOFF PASS` | [runs/signoff.rst](runs/signoff.rst) (Release 1.0), runs/signoff.csv as of 13479f3 |
 | 1.1 | acee2a0 | `make signoff` on a clean clone of 71eea60, whose record acee2a0 commits, then `--release` on acee2a0: both `SIGNOFF PASS` (28 and 29 groups passed) | [runs/signoff.rst](runs/signoff.rst) (Release 1.1), [runs/signoff.csv](runs/signoff.csv), [runs/power_ir.rst](runs/power_ir.rst) |
-| 1.2 | not yet | the ECO configuration's sign-off on this branch's build, before the release runs (Status) | [runs/stall_eco.rst](runs/stall_eco.rst) |
+| 1.2 | aa0e109 | `make signoff` on a clean clone of 0abb128, whose record aa0e109 commits: both configurations `SIGNOFF PASS` (28 and 29 groups passed); then `signoff run signoff/gabbro_trc_eco.toml --release` on a clean clone of aa0e109: `SIGNOFF PASS` (30 groups passed) | [runs/signoff.rst](runs/signoff.rst) (Release 1.2), [runs/stall_eco.rst](runs/stall_eco.rst), [runs/signoff.csv](runs/signoff.csv) |
 
 ## Status
 
-Release 1.2 is in progress and **not signed off**. It changes one rule of
-the stall request, as an ECO on release 1.1's routed database: a core's
-program trace source counts a bundle that holds only a load or store only
-while a watchpoint of that core on data can give it a message or a stop
-(the interface document, Overrun and stall; the design review's Review of
+Release 1.2 is commit aa0e109, and it is **signed off**. It changes one rule of the
+stall request, as an ECO on release 1.1's routed database: a core's program
+trace source counts a bundle that holds only a load or store only while a
+watchpoint of that core on data can give it a message or a stop (the
+interface document, Overrun and stall; the design review's Review of
 release 1.1, row 1). The 1.1 RTL and flow stay as they are and `make layout`
-still builds 1.1's database, whose hand-off views came out byte for byte
-those of 1.1's record, the GDS's dates aside. The patch in `eco/` changes a
-copy of the RTL, model and bench (`make stall-eco-source`), synthesis of that
-copy is what sign-off proves the ECO against, and `flow/stall_eco.tcl` adds
-eight gates a core to the routed layout (`make stall-eco`, 51 s against
-about 10.5 minutes for `make layout`). The record is
-[runs/stall_eco.rst](runs/stall_eco.rst); every figure of this paragraph and
-the table below comes from one build of this branch (`make layout`, `make
-stall-eco`, the ECO configuration's sign-off `signoff run
-signoff/gabbro_trc_eco.toml --record`, `make power-ir-eco` and `make
-lef-pins-eco`). Closed: the ECO's layout passes every sign-off check of its
-configuration but the goal on rerouted nets (`SIGNOFF OPEN`), and meets its power, setup,
-pins and DRC targets; the new bench run fails on 1.1 and passes on the ECO;
-the bench catches the survivors 19, 25 and 93 of 1.1's sign-off (the
-configuration's mutant check on both releases leaves 109 alone). Open:
-the router moved four neighbouring nets, so 92 nets were rerouted against
-the goal of 88, which stands in `signoff/pending` after five tries; mutant
-109 can be caught only by a run that sets the time counter, which the
-flattened copy of the mutant check does not have; the release runs from a
-clean clone of the 1.2 commit (`make signoff`, then `--release` on the ECO
-configuration) have not been made. Release 1.1's configuration, with the
-new bench, ran whole on the same build: `SIGNOFF PASS`, 28 passed, setup
-+24.03 ps and hold +4.41 ps as in its release, 100.0% of mutants and 95.0%
-of control mutants caught (64 minutes, on 85efe8f's sources).
+still builds 1.1's database. The patch in `eco/` changes a copy of the RTL,
+model and bench (`make stall-eco-source`), synthesis of that copy is what
+sign-off proves the ECO against, and `flow/stall_eco.tcl` adds eight gates a
+core to the routed layout (`make stall-eco`, 43 s in the working build,
+against about 10.5 minutes for `make layout`), holding every other net's wiring while the
+router runs, so that only the 88 nets of the change are rerouted. The
+record is [runs/stall_eco.rst](runs/stall_eco.rst) and the sign-off lines
+are in [runs/signoff.rst](runs/signoff.rst) (Release 1.2).
+
+`make signoff` on a clean clone of 0abb128 beside the project built 1.1's
+layout and the ECO layout and ended with `SIGNOFF PASS` on both
+configurations (28 and 29 groups passed), every own check passing on both
+layouts and the equivalence with release 1.0 proved; aa0e109 adds only the
+`runs/signoff.csv` that it wrote. `signoff run signoff/gabbro_trc_eco.toml --release` on a clean clone of aa0e109, with that build folder, ended in `SIGNOFF PASS` (30 groups passed, its record group finding every figure within 2% of those of `make signoff`; 3,209 s). `make power-ir-eco`,
+`make handoff-eco`, `make handoff-check-eco` and `make lef-pins-eco` ran in
+the same clone, and so did `make handoff` on its rebuild of release 1.1's
+layout: 28 of its 29 views equal those of 1.1's hand-off record byte for
+byte ([runs/handoff.rst](runs/handoff.rst)); the GDS's checksum differs, and
+the two GDS files were not compared shape by shape.
+`make signoff` on acee2a0's own commit was not run again. Every figure of
+the table below comes from that clone unless its row says otherwise. CI
+(`.ci/run`) passed with an empty HOME on a clean clone of 0abb128 in
+667 s. Open: mutant 109 is caught only by a run that sets the time counter,
+which the flattened copy of sign-off's mutant check does not have (the
+verification plan, Mutant survivors); 1.1's one overflowed M3 gcell edge
+stays in the frozen base; the over-counts that remain in the stall rule
+are stated in the interface document (Overrun and stall).
 
 | figure (release 1.2) | target | ECO layout | state |
 |---|---|---|---|
-| sign-off of the ECO configuration | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 passed, 5 not applicable, open: `goals` (`nets_rerouted`); 83 minutes | open |
-| setup at SS, hold at FF, sign-off | at least +6.5 ps, not negative | +24.23 ps (1.1: +24.03), the ECO's own path +32.0 ps at core 0's stall flop (1.1: +62.6); hold +4.41 ps (1.1: +4.41) | met |
-| idle, single core, sustained (`make power-ir-eco`, TT) | at most 3.0, 5.5, 31.6 mW | 2.305, 5.216, 31.481 mW | met |
+| sign-off of the ECO configuration | `SIGNOFF PASS` | `SIGNOFF PASS` in `make signoff`, 29 passed, 5 not applicable; 3,176 s | met |
+| `--release` on the ECO configuration | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed, 4 not applicable; record 23 of 23 items; 3,209 s | met |
+| sign-off of release 1.1's configuration, same clone | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed, 6 not applicable; setup +24.03 ps, hold +4.41 ps | met |
+| setup at SS, hold at FF, sign-off | at least +6.5 ps, not negative | +24.53 ps (1.1: +24.03), the ECO's own path +26.6 ps at core 0's stall flop (1.1: +62.6); hold +4.41 ps (1.1: +4.41) | met |
+| idle, single core, sustained (`make power-ir-eco`, TT) | at most 3.0, 5.5, 31.6 mW | 2.305, 5.216, 31.482 mW | met |
 | global routing overflow | no more than 1.1's one M3 edge | the incremental route stored no marker of its own; 1.1's edge stays | met |
 | pins and outline (`make lef-pins-eco`) | equal to 1.1's | 0 differences in 1,414 pins and the size | met |
 | cells added, removed, resized, moved | 32, 0, 0, 0 at most | 32, 0, 0, 0 | met |
-| nets rerouted | at most 88 | 92 | missed |
-| DRC windows with an ECO cell or rerouted net | all drawn | 45 of 45, by the sign-off's draw and seeds 1, 5, 6, 8, 10, 13, 15 and 24, no judged violation | met |
-| `stall+stall_count` | fails on 1.1, passes on the ECO | 15 errors on 1.1, passes | met |
-| equivalence of 1.1's netlist with the change | fails, only at the stall term | not equivalent at the four stall flops alone (tools/logs) | met |
+| nets rerouted | at most 88 | 88, the change's own | met |
+| DRC windows with an ECO cell or rerouted net | all drawn | 46 of 46, by the sign-off's draw and seeds 1, 5, 6, 8, 10, 13, 15 and 24, no judged violation | met |
+| `stall+stall_count` | fails on 1.1, passes on the ECO | 15 errors on 1.1 (`make stall-eco-bench-on-base`), passes in the ECO's bench | met |
+| equivalence of 1.1's netlist with the change | fails, only at the stall term | not equivalent at the four stall flops alone (tools/logs; run on the working build, with the same patch and RTL) | met |
+| mutant survivors of 1.1 | each caught or explained | in `make signoff`, 19, 25 and 93 caught in both configurations and 109 the only survivor; `--release` counts the main bench alone and lists 19, 93 and 109 (96.7% and 90.0% caught), 19 and 93 being caught by the clock gate bench; 109 explained ([doc/verification.rst](doc/verification.rst), Mutant survivors) | met |
 
 Release 1.1 is commit acee2a0, and it is **signed off**: `make signoff` on
 a clean clone of 71eea60 ended in `SIGNOFF PASS` (28 groups passed) with
@@ -242,5 +248,5 @@ against release 1.1 for the record. `make power-ir-eco`, `make handoff-eco`,
 `make picture-eco` do for the ECO layout what their namesakes do for 1.1's.
 `make signoff` runs both sign-off configurations and the own checks on both
 layouts; CI runs the ECO configuration's lock, design and bench groups on
-the patched copy and the stall probe bench (1,108 s for the whole of CI on
-a clean clone of 5cefe92, runs/stall_eco.rst).
+the patched copy and the stall probe bench (667 s for the whole of CI on a
+clean clone of 0abb128, runs/stall_eco.rst).
