@@ -432,5 +432,7 @@ empty HOME and only the system's PATH (``env -i PATH=/usr/local/bin:/usr/bin:/bi
 HOME=<empty folder> bash .ci/run``) passed on 5cefe92 in 1,108 s and on
 85efe8f in 1,250 s, and on 0abb128, the code of release 1.2, in 667 s
 (00:01:34 to 00:12:41 UTC, exit status 0), beside the whole sign-off of
-release 1.1's configuration in the release clone. The commits after 0abb128
-change only records and documents.
+release 1.1's configuration in the release clone, and on e54887a, the
+records of the release, in 754 s (02:16:23 to 02:28:57 UTC, exit status 0).
+The commits between 0abb128 and e54887a, and the one after it, change only
+records and documents.
