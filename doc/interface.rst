@@ -113,14 +113,16 @@ Bundle layout:
 
 The instruction count of a branch is the number of instructions retired after
 the previous branch of that core, up to and including this branch (0 to 2047).
-Slot 0 retired before slot 1. A bundle with no valid slot is an idle cycle.
+Slot 0 retired before slot 1. Either slot may be valid alone. A bundle with no
+valid slot is an idle cycle.
 
 Each event is presented exactly once: a valid bit is high for one cycle per
 event, and the core never repeats an event while it is stalled. The core must
 present no valid slot from the second cycle after it first sees
 ``coreN_stall`` high (K = 2): if ``coreN_stall`` is high at the pin in cycle s,
 bundles in cycles s and s + 1 may still carry events, and bundles from s + 2
-on must not, until ``coreN_stall`` is seen low. The block raises
+on must not, until ``coreN_stall`` is seen low. A bundle in a cycle in which
+``coreN_stall`` is low at the pin may carry events. The block raises
 ``coreN_stall`` no later than the second cycle after the cycle in which the
 bundle that crosses the stall limit is at the pin (the requirement is six).
 While the trace domain is in reset ``coreN_stall`` is low and bundles are
@@ -538,7 +540,8 @@ cycles since ``trace_rst_n`` was seen high.
 The header carries only TIME, the low 18 bits. Each source keeps the upper
 bits [45:18] of the last full time that it wrote, and writes a time message
 (TCODE 60, its TIMEHI field holding bits [45:18]) into its own FIFO ahead of
-any message whose event time has other upper bits. The first message after a
+any message whose event time has other upper bits. A time message's header
+holds the TIME of the message that it precedes. The first message after a
 trace reset always gets one. An error message also carries the upper bits, of
 the time at which it was written. A decoder therefore keeps the upper bits for
 each source from that source's last time or error message, and the event time
@@ -580,6 +583,8 @@ sent, a branch history and an instruction count.
   ``ENABLE`` bit (EVCODE 1), the encoder sends a program correlation message
   (TCODE 33) with ICNT and the history, so that the traced window can be
   decoded up to its end. It is sent at every change from tracing to stopped.
+  At a clearing of ``ENABLE`` the message carries the time of the first
+  bundle that sees the new value.
 
 HIST is the history with a stop bit: bit HLEN - 1 is a 1, and the bits below
 it are the history bits, oldest highest, the most recent direct branch in bit
@@ -612,7 +617,9 @@ bundle is traced, and so is the stopping bundle. A bundle with both actions
 is traced and leaves the source stopped. With ``START_MODE`` clear, start
 actions are ignored, a stop watchpoint stops the source, and it traces again
 only after its ``ENABLE`` bit is cleared and set again. Setting ``ENABLE``
-(with ``START_MODE`` clear) starts tracing at the next bundle.
+(with ``START_MODE`` clear) starts tracing at the next bundle. A write of
+``START_MODE`` leaves a source tracing or stopped as it is. The new value
+applies to later start watchpoints and to the next setting of ``ENABLE``.
 
 Snoop sources
 ~~~~~~~~~~~~~
@@ -627,8 +634,9 @@ Address messages compress the address against the last address message of
 their source as above, and use the synchronization form (TCODE 57) first after
 enable and after a drop. BLEN, BSIZE and BURST are the channel's ``len``,
 ``size`` and ``burst``. For a bus data message INFO is ``rresp`` in bits [1:0]
-(upper bits 0) for R, and ``wstrb`` for W. ID is ``rid``; W has no ID and sends
-0. For a bus response message RESP is ``bresp``.
+(upper bits 0) for R, and ``wstrb`` for W. LAST is ``rlast`` or ``wlast``. ID
+is ``rid``; W has no ID and sends 0. For a bus response message RESP is
+``bresp``.
 
 Sequence numbers let a decoder pair every data and response message with its
 address message, even after drops. They are counted over all transfers on the
@@ -691,6 +699,68 @@ sources):
   time message; no part of a message is ever written alone.
 - A source also drops whole bundles or snoop transfers when the small queue in
   front of its encoder is full. Both kinds of loss are reported alike.
+
+  The queue holds eight entries, each a bundle with events for the source or
+  a cycle with snoop transfers. An encoder passes one field a cycle to the
+  packer and loads a message only after the last field of the one before, so
+  a message takes as many cycles as it has fields, at least two, and one more
+  behind a time message. An overrun message takes one. A watchpoint or bus
+  response message is one field. A data trace message is two, and three when
+  its ALEN is above 24 (as in the synchronization form). A bus address or
+  bus data message is two. A program trace message is two, except an
+  indirect branch history message whose target differs from the last one,
+  which is three. Bundles that hold only direct branches fold into the
+  history at one a cycle. The packer writes one 64-bit word a cycle, so when
+  a message's last field runs into a further word (as in every bus address
+  and bus data message), a field that follows at once waits a cycle.
+
+  From an empty queue, with room in the FIFO and no time message due, a
+  source takes these runs of one event a cycle whole, and loses one event of
+  a run one longer:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - source
+       - events, one a cycle
+       - fields per message
+       - longest run
+     * - 2N + 1
+       - accesses with ALEN up to 24 (byte loads to one address)
+       - 2
+       - 14
+     * - 2N + 1
+       - as above, with data that runs into a further word (doublewords 8
+         bytes apart)
+       - 2
+       - 12
+     * - 2N + 1
+       - accesses with ALEN above 24 (byte loads 16 MiB apart)
+       - 3
+       - 12
+     * - 2N + 1
+       - as above, with data that runs into a further word (doublewords 16
+         MiB apart)
+       - 3
+       - 11
+     * - 8, 9
+       - a burst's address and its beats
+       - 2
+       - 11 beats
+     * - 2N
+       - indirect branches or exceptions, each to a new target, alone or
+         with a direct branch in the other slot
+       - 3
+       - 11
+     * - 2N
+       - indirect branches to the last target
+       - 2
+       - 14
+     * - 2N
+       - direct branches alone
+       - none (folded)
+       - no limit
+
 - After a drop, the source writes an overrun error message (TCODE 8, ECODE 1)
   as soon as the fill level plus 5 is at most T, even if no further event
   arrives. Messages before it are dropped. It stands exactly where messages
@@ -765,12 +835,16 @@ message at the head of their FIFO, by the class of that message:
 5. bus messages (TCODE 56 to 59).
 
 A time message takes the class of its source's usual traffic (program trace
-for 2N, data trace for 2N + 1, bus for 8 and 9). Sources in one class are
-served round robin, in SRC order after the last source served in that class.
-A waiting source that has been passed over ``ARB_LIMIT`` times is served next,
-ahead of every class. Several such sources are served round robin, in SRC
-order after the last of them served. So no source starves, whatever
-``ARB_LIMIT`` is, and a stalled core's sources are always drained.
+for 2N, data trace for 2N + 1, bus for 8 and 9). The source whose message is
+being sent takes no part in the choice of the next one. Sources in one class
+are served round robin, in SRC order after the last source served in that
+class. A waiting source that has been passed over ``ARB_LIMIT`` times is
+served next, ahead of every class. Several such sources are served round
+robin, in SRC order after the last of them served. A source served because it
+was passed over ``ARB_LIMIT`` times also becomes the last source served in its
+class. After a trace reset every round robin starts at SRC 0. So no source
+starves, whatever ``ARB_LIMIT`` is, and a stalled core's sources are always
+drained.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~

@@ -693,17 +693,15 @@ These were found by reading the design or by unit benches, and are not yet
 mended. Each is a limit of the present design, not a breach of the
 interface document unless it says so.
 
-- The program trace encoder takes a bundle of two direct branches in one
-  cycle, but a bundle with an indirect branch takes two cycles (indirect in
-  slot 0) or three (direct in slot 0), and one candidate register sends at
-  most one three-field message in three cycles. A mix of 0.8 branches a
-  cycle with 20% indirect still overruns its queue now and then (22 overrun
-  messages in 5,000 cycles of the bench's realistic mix at seed 1). The
-  losses are reported as specified.
+- An encoder takes two or three cycles for most messages, so a run of more
+  than 11 to 14 events at one a cycle overruns its queue. The interface
+  document (Overrun and stall) gives the cycles per message and the longest
+  runs. A program trace mix of 0.8 branches a cycle with 20% indirect still
+  overruns its queue now and then (22 overrun messages in 5,000 cycles of
+  the bench's realistic mix at seed 1). The losses are reported as
+  specified.
 - Under long overload, the synchronization and overrun messages that follow
   every loss can keep a queue overflowing.
-- Single-field messages (watchpoint, bus response, short correlation) are
-  decided at most every other cycle.
 - The program trace source counts some bundles without events towards its
   stall count (the interface document, Overrun and stall, lists them), so it
   can stall a core a little early. Until release 1.2 it counted every bundle
