@@ -57,7 +57,12 @@ the two GDS files were not compared shape by shape.
 `make signoff` on acee2a0's own commit was not run again. Every figure of
 the table below comes from that clone unless its row says otherwise. CI
 (`.ci/run`) passed with an empty HOME on clean clones of 0abb128 in 667 s
-and of e54887a, the release's records, in 754 s. Open: mutant 109 is caught only by a run that sets the time counter,
+and of e54887a, the release's records, in 754 s. Later commits change
+documents alone, with the RTL of release 1.2: the interface document now
+gives the event queue's depth and the encoders' cycles per message with the
+longest runs taken whole (Overrun and stall), when a stalled core may
+present events again, three rules of the output arbitration, the effect of a
+`START_MODE` write and four message fields. Open: mutant 109 is caught only by a run that sets the time counter,
 which the flattened copy of sign-off's mutant check does not have (the
 verification plan, Mutant survivors); 1.1's one overflowed M3 gcell edge
 stays in the frozen base; the over-counts that remain in the stall rule
