@@ -62,7 +62,8 @@ documents alone, with the RTL of release 1.2: the interface document now
 gives the event queue's depth and the encoders' cycles per message with the
 longest runs taken whole (Overrun and stall), when a stalled core may
 present events again, three rules of the output arbitration, the effect of a
-`START_MODE` write and four message fields. Open: mutant 109 is caught only by a run that sets the time counter,
+`START_MODE` write and four message fields. CI passed with an empty HOME on
+a clean clone of a1b61ea in 762 s. Open: mutant 109 is caught only by a run that sets the time counter,
 which the flattened copy of sign-off's mutant check does not have (the
 verification plan, Mutant survivors); 1.1's one overflowed M3 gcell edge
 stays in the frozen base; the over-counts that remain in the stall rule
