@@ -63,8 +63,8 @@ No port accepts a transfer while the logic behind it is in reset. While the
 trace domain is in reset, bundles and snoop handshakes are not traced,
 ``coreN_stall`` and ``tx_valid`` are low, and the register port holds
 ``csr_ack`` low, so a request made during a trace reset waits and is carried
-out after it (see `Register port`_). While the register domain is in reset the
-register port ignores ``csr_req``.
+out after it (see `Register port (east edge)`_). While the register domain is
+in reset the register port ignores ``csr_req``.
 
 Core ports (west edge)
 ----------------------
@@ -737,7 +737,7 @@ sources):
      * - 2N + 1
        - accesses with ALEN above 24 (byte loads 16 MiB apart)
        - 3
-       - 12
+       - 11
      * - 2N + 1
        - as above, with data that runs into a further word (doublewords 16
          MiB apart)
@@ -746,7 +746,8 @@ sources):
      * - 8, 9
        - a burst's address and its beats
        - 2
-       - 11 beats
+       - 11 beats (12 when the address is in synchronization form, first
+         after enable and after a drop)
      * - 2N
        - indirect branches or exceptions, each to a new target, alone or
          with a direct branch in the other slot
@@ -883,7 +884,7 @@ When requests meet
    * - register access during a trace reset
      - waits, and is carried out after the reset
    * - register access during a register reset
-     - abandoned; see `Register port`_
+     - abandoned; see `Register port (east edge)`_
    * - snoop burst dropped part-way
      - later beats that are written carry SEQ and BEAT, so they pair with
        their address message; the dropped beats are marked by an error
