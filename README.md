@@ -63,7 +63,10 @@ gives the event queue's depth and the encoders' cycles per message with the
 longest runs taken whole (Overrun and stall), when a stalled core may
 present events again, three rules of the output arbitration, the effect of a
 `START_MODE` write and four message fields. CI passed with an empty HOME on
-a clean clone of a1b61ea in 762 s. Open: mutant 109 is caught only by a run that sets the time counter,
+a clean clone of a1b61ea in 762 s. Commit 4a12a6a corrects two rows of that
+table of longest runs (accesses with ALEN above 24, and a burst whose
+address is in synchronization form) and the interface document's two links
+to the register port's section. Open: mutant 109 is caught only by a run that sets the time counter,
 which the flattened copy of sign-off's mutant check does not have (the
 verification plan, Mutant survivors); 1.1's one overflowed M3 gcell edge
 stays in the frozen base; the over-counts that remain in the stall rule
