@@ -66,7 +66,8 @@ present events again, three rules of the output arbitration, the effect of a
 a clean clone of a1b61ea in 762 s. Commit 4a12a6a corrects two rows of that
 table of longest runs (accesses with ALEN above 24, and a burst whose
 address is in synchronization form) and the interface document's two links
-to the register port's section. Open: mutant 109 is caught only by a run that sets the time counter,
+to the register port's section; CI passed with an empty HOME on a clean
+clone of 8a03345 in 717 s. Open: mutant 109 is caught only by a run that sets the time counter,
 which the flattened copy of sign-off's mutant check does not have (the
 verification plan, Mutant survivors); 1.1's one overflowed M3 gcell edge
 stays in the frozen base; the over-counts that remain in the stall rule
